@@ -1,0 +1,474 @@
+Gaultheria-SRC interface
+========================
+
+Gaultheria-SRC collects the snoop votes of one home-agent quadrant. The home
+agent hands it one request per cycle and gets a tracker ID back. The peer
+sockets vote on that ID over four response links. When every socket in the
+peer mask has voted, the collector sends one completion that carries the
+granted state, the owner, the dirty and race flags, and the request's opcode
+and agent. This page gives everything that can be seen at the ports and
+registers, so that the block can be verified from it alone.
+
+All figures use these names:
+
+============  ====================================================
+Name          Value
+============  ====================================================
+``TRACKERS``  512 tracker entries, IDs 0 to 511
+``BANKS``     8 vote banks; entry ``id`` lives in bank ``id[2:0]``
+``SOCKETS``   8 sockets, numbered 0 to 7
+``LINKS``     4 response links
+``FIFO``      8 votes of buffering (credits) per link
+``VB_DEPTH``  64 victim-buffer entries (top-level parameter)
+============  ====================================================
+
+Clocks and resets
+-----------------
+
+============== ========= ==================================================
+Port           Direction Description
+============== ========= ==================================================
+``core_clk``   in        800 MHz, every unit except the configuration
+``cfg_clk``    in        400 MHz, ``core_clk`` divided by 2 outside the
+                         block, rising edges aligned with ``core_clk``
+``core_rst_n`` in        active-low reset of the ``core_clk`` logic,
+                         asynchronous at the port
+``cfg_rst_n``  in        active-low reset of the ``cfg_clk`` logic,
+                         asynchronous at the port
+============== ========= ==================================================
+
+Each reset is synchronized to its own clock, on both edges, by two flops.
+The clocks must run while a reset is asserted. The block counts the
+synchronized reset as follows, in cycles of that reset's clock:
+
+- Every ready and valid output of the domain is low from the second edge
+  after the synchronizer output asserts, one edge before the logic loads
+  its reset values.
+- The logic leaves reset one edge after the synchronizer output deasserts.
+  Ready outputs rise at the earliest one edge after that, so the first
+  transfer that the block can accept is on the third edge after the
+  synchronizer output deasserts.
+
+A transfer is therefore never accepted on an edge at which the logic
+behind it loads reset values. Because the synchronizer adds two or three
+edges, the bench waits for a ready output instead of counting edges.
+
+A core reset alone clears the tracker, the link FIFOs, the banks, the
+resolver, the victim buffer, the counters and the error bits. Every
+request in flight is lost and the configuration registers keep their
+values. Votes that arrive while the core logic is in reset are ignored.
+After the reset, each link receives its full credit count again, one
+credit per cycle (see `Response links`_). The intake stays closed until
+software writes ``CONTROL.START``, because peers can still answer snoops
+from before the reset. Until then ``req_ready`` stays low, and every vote
+finds its entry free and is dropped and counted.
+
+A configuration reset alone returns the registers to their reset values
+and the AXI4-Lite port accepts nothing while it lasts. The core keeps
+running. Because ``PEER_MASK`` resets to zero, the core treats the reset
+as a peer-mask change: it stops taking requests and completes the
+trackers already in flight under their old mask (see `Peer mask`_).
+
+In ``test_mode`` both synchronized resets are taken straight from the
+reset ports, so that a tester controls them.
+
+Ports
+-----
+
+Every output is driven by a register. Every input is registered at the
+port, except that a ready or valid input that completes a transfer also
+drives the enable of the register that the transfer changes
+(``req_valid``, ``cpl_ready``, ``axil_bready``, ``axil_rready``).
+
+Response links
+~~~~~~~~~~~~~~
+
+Four identical links, ``rsp0_`` to ``rsp3_``, on ``core_clk``.
+
+================ ========= ================================================
+Port             Direction Description
+================ ========= ================================================
+``rspN_valid``   in        a vote is present in this cycle
+``rspN_id``      in [8:0]  tracker ID that the vote answers
+``rspN_socket``  in [2:0]  socket that sends the vote
+``rspN_state``   in [2:0]  the socket's line state, see `Line states`_
+``rspN_dirty``   in        the socket held the line modified (hit-dirty)
+``rspN_fwd``     in        the socket forwarded the data to the requester
+``rspN_credit``  out       one credit returned in this cycle
+================ ========= ================================================
+
+A link sender holds a credit counter that the same core reset clears. It
+sends a vote only while it holds a credit, and spends one credit for it.
+After a core reset ends, the collector returns ``FIFO`` credits on each
+link, one per cycle, with ``rspN_credit`` high for one cycle each. From
+then on it returns one credit for each vote that leaves the link's FIFO.
+A vote sent without a credit is a protocol violation and its outcome is
+undefined.
+
+The collector accepts four votes per cycle, one per link, as long as the
+votes of one cycle go to different banks or to the same entry.
+
+Request intake
+~~~~~~~~~~~~~~
+
+================ ========= ================================================
+Port             Direction Description
+================ ========= ================================================
+``req_valid``    in        a request is offered
+``req_addr``     in [45:0] cache-line address
+``req_opcode``   in [3:0]  request opcode, see `Decision`_
+``req_agent``    in [5:0]  requesting agent, returned with the completion
+``req_ready``    out       the collector takes a request in this cycle
+``req_id``       out [8:0] the tracker ID that a transfer in this cycle takes
+================ ========= ================================================
+
+A request transfers on an edge where ``req_valid`` and ``req_ready`` are
+both high, and takes the ID that ``req_id`` shows in that cycle. The
+collector hands out only free IDs, so an ID is never given to two
+requests in flight at once. ``req_id`` is meaningful only while
+``req_ready`` is high. ``req_ready`` does not depend on ``req_valid`` in
+the same cycle.
+
+``req_ready`` is low while any of these holds:
+
+- the core logic is in reset, or less than one cycle out of it;
+- the intake is closed, which it is from a core reset until
+  ``CONTROL.START`` is written;
+- the active peer mask is zero;
+- a peer-mask change is pending;
+- fewer than two free IDs remain.
+
+Otherwise ``req_ready`` is high, and the intake takes a request in every
+cycle. A burst from idle therefore gets 1,000 allocations per 1,000
+cycles.
+
+A vote for an ID is accepted if it reaches the port at least one cycle
+after the edge on which the request took that ID. Whether a vote that
+reaches the port on that edge, or earlier, is merged or dropped is not
+specified.
+
+Writeback port
+~~~~~~~~~~~~~~
+
+================ ========= ================================================
+Port             Direction Description
+================ ========= ================================================
+``wb_valid``     in        a victim-buffer operation is offered
+``wb_op``        in        0 allocates an entry, 1 retires it
+``wb_index``     in [6:0]  the victim-buffer entry, chosen by the home agent
+``wb_addr``      in [45:0] line address (allocate)
+``wb_state``     in [2:0]  line state of the writeback (allocate)
+``wb_ready``     out       the collector takes an operation in this cycle
+================ ========= ================================================
+
+``wb_ready`` depends on reset alone: it is high whenever the core logic is
+out of reset, including the first cycle after reset in which
+``req_ready`` could rise. The home agent keeps at most ``VB_DEPTH``
+writebacks in flight and names each by its index. ``wb_addr`` and
+``wb_state`` are ignored on a retire.
+
+An operation is dropped, counted in ``WB_DROPS`` and flagged in
+``ERROR`` (first rule that matches) when:
+
+1. ``wb_index`` is ``VB_DEPTH`` or more (``WB_INDEX``);
+2. it allocates an entry that is valid (``WB_ALLOC``);
+3. it retires an entry that is not valid (``WB_RETIRE``).
+
+An operation accepted on edge *t* takes effect in the victim buffer in
+time for every completion whose ``cpl_valid`` first shows in cycle *t+2*
+or later (see `Race flag`_).
+
+Completion port
+~~~~~~~~~~~~~~~
+
+===================== ========= ===========================================
+Port                  Direction Description
+===================== ========= ===========================================
+``cpl_valid``         out       a completion is offered
+``cpl_id``            out [8:0] tracker ID of the request
+``cpl_state``         out [2:0] state granted to the requester
+``cpl_owner``         out [2:0] socket that supplies the data
+``cpl_owner_valid``   out       ``cpl_owner`` is meaningful
+``cpl_dirty``         out       some socket reported hit-dirty
+``cpl_race``          out       the line is in the victim buffer
+``cpl_timeout``       out       the request timed out, see `Timeouts`_
+``cpl_opcode``        out [3:0] the request's opcode
+``cpl_agent``         out [5:0] the request's agent
+``cpl_ready``         in        the home agent takes the completion
+===================== ========= ===========================================
+
+A completion transfers on an edge where ``cpl_valid`` and ``cpl_ready``
+are both high, and each completion transfers exactly once. Its outputs
+hold while ``cpl_valid`` is high and ``cpl_ready`` is low. With
+``cpl_ready`` held high, the port can deliver one completion per cycle.
+
+The completion for a request is offered once every socket of the active
+peer mask has voted, or once the request has timed out. Without
+contention, ``cpl_valid`` rises in the seventh cycle after the final vote
+reaches its port: a final vote in cycle 0 shows as ``cpl_valid`` in
+cycle 7. The specification bounds this at 8 cycles. Completions that
+become ready together leave in an order that is not specified.
+
+A completion frees its tracker entry when it transfers, except that a
+timeout completion whose votes are still incomplete puts the entry in
+quarantine instead.
+
+AXI4-Lite slave
+~~~~~~~~~~~~~~~
+
+A 32-bit AXI4-Lite slave with a 12-bit byte address on ``cfg_clk``:
+``axil_awvalid``, ``axil_awready``, ``axil_awaddr[11:0]``,
+``axil_wvalid``, ``axil_wready``, ``axil_wdata[31:0]``,
+``axil_wstrb[3:0]``, ``axil_bvalid``, ``axil_bready``,
+``axil_bresp[1:0]``, ``axil_arvalid``, ``axil_arready``,
+``axil_araddr[11:0]``, ``axil_rvalid``, ``axil_rready``,
+``axil_rdata[31:0]`` and ``axil_rresp[1:0]``. There are no protection
+signals.
+
+The slave takes a write address and its data on the same edge. It raises
+``axil_awready`` and ``axil_wready`` together, only while both valid
+inputs are high and no write response is waiting (or the waiting response
+transfers on the same edge). The master may present the two channels in
+either order. Reads are taken one at a time in the same way. Address bits
+[1:0] are ignored. Byte strobes apply to every writable field.
+
+``axil_bresp`` and ``axil_rresp`` are ``OKAY`` (0) for a register in the
+map below and ``SLVERR`` (2) for any other address. A write to a
+read-only register is taken, has no effect and answers ``OKAY``. A read
+of an unmapped address returns 0.
+
+Test ports
+~~~~~~~~~~
+
+================ ========= ================================================
+Port             Direction Description
+================ ========= ================================================
+``scan_en``      in        scan shift enable; also the clock gates' test
+                           enable
+``test_mode``    in        resets taken from the ports
+``scan_in``      in [7:0]  scan chain inputs
+``scan_out``     out [7:0] scan chain outputs
+================ ========= ================================================
+
+In functional use ``scan_en`` and ``test_mode`` are held at 0. The RTL
+ties ``scan_out`` low. The chains are stitched after placement.
+
+Registers
+---------
+
+====== ============= ====== ===========================================
+Offset Name          Access Fields
+====== ============= ====== ===========================================
+0x000  ``CONTROL``   W      [0] ``START`` opens the intake;
+                            [1] ``RELEASE`` frees every quarantined
+                            entry; both act when written with 1 and
+                            read as 0
+0x004  ``PEER_MASK`` RW     [7:0] the sockets that must vote on each
+                            request; reset 0
+0x008  ``TIMEOUT``   RW     [15:0] the age tick period in ``core_clk``
+                            cycles; 0 turns timeouts off; reset 0
+0x00C  ``ERROR``     RW1C   sticky error bits, below; reset 0
+0x010  ``STATUS``    R      [0] intake open; [1] peer-mask change
+                            pending; [15:8] active peer mask
+0x014  ``INFO``      R      [7:0] ``VB_DEPTH``; [31:16] 512, the tracker
+                            count
+0x020  ``REQUESTS``  R      requests taken
+0x024  ``COMPLETES`` R      completions taken, timeouts included
+0x028  ``TIMEOUTS``  R      timeout completions taken
+0x02C  ``VOTE_DROPS`` R     votes dropped
+0x030  ``WB_DROPS``  R      writeback operations dropped
+0x034  ``CONFLICTS`` R      completions taken whose record had a conflict
+====== ============= ====== ===========================================
+
+The counters are 32 bits wide, wrap, and are cleared by a core reset.
+``ERROR`` lives in the core domain. A core reset clears it, and a
+configuration reset does not. Writing 1 to a bit clears it. An error on
+the same cycle as its clear sets the bit again.
+
+``ERROR`` bits:
+
+=== ================= ===================================================
+Bit Name              Set when
+=== ================= ===================================================
+0   ``VOTE_STATE``    a vote carries a reserved state code (5 to 7)
+1   ``VOTE_FREE``     a vote names a free entry
+2   ``VOTE_MASK``     a vote comes from a socket outside the active mask
+3   ``VOTE_DUP``      a socket votes twice on one entry
+4   ``WB_INDEX``      a writeback index is ``VB_DEPTH`` or more
+5   ``WB_ALLOC``      a writeback allocates a valid entry
+6   ``WB_RETIRE``     a writeback retires an entry that is not valid
+7   ``CONFLICT``      a completion is taken whose record has a conflict
+=== ================= ===================================================
+
+Configuration values reach the core logic directly, because the two
+clocks are synchronous. ``START`` and ``RELEASE`` act within two
+``core_clk`` cycles of the write response. A counter or status field
+that is read while traffic runs returns a value from the cycles of the
+read.
+
+Votes
+-----
+
+Line states
+~~~~~~~~~~~
+
+``rspN_state``, ``wb_state`` and ``cpl_state`` use this code:
+
+==== ===== =====
+Code State Rank
+==== ===== =====
+0    I     0
+1    S     1
+2    E     3
+3    M     4
+4    F     2
+5-7  reserved
+==== ===== =====
+
+The merged state of a record is the state of highest rank among its
+votes. A socket *claims* the line when its vote has ``fwd`` set or its
+state is M, E or F.
+
+Vote checks
+~~~~~~~~~~~
+
+Each vote is checked when it reaches its bank, in this order, and is
+dropped at the first rule that matches. A dropped vote is counted once in
+``VOTE_DROPS`` and sets one ``ERROR`` bit.
+
+1. The state code is reserved (``VOTE_STATE``).
+2. The entry is free (``VOTE_FREE``).
+3. The socket is not in the active peer mask (``VOTE_MASK``).
+4. The socket has already voted on the entry, in an earlier cycle or on a
+   lower-numbered link in the same cycle (``VOTE_DUP``).
+
+Every other vote is merged into the entry's record:
+
+- the socket joins the received mask;
+- the merged state takes the vote's state if that ranks higher;
+- the dirty flag is ORed with the vote's ``dirty``;
+- a claiming socket becomes the owner if there is none yet or if its
+  number is lower than the owner's, and a second claimer sets the
+  record's conflict flag.
+
+The record therefore does not depend on the order of the votes. Votes for
+one entry may arrive on consecutive cycles, on several links in one
+cycle, or both.
+
+A record is complete when its received mask equals the active peer mask.
+
+Decision
+~~~~~~~~
+
+The collector decides the granted state from the opcode class
+(``opcode[1:0]``) and the record. ``opcode[3:2]`` is passed through.
+
+===== ================ =============================================
+Class Request          Granted ``cpl_state``
+===== ================ =============================================
+0     read shared      E if the merged state is I, else F
+1     read to own      M if the dirty flag is set, else E
+2     invalidate       E
+3     read current     I
+===== ================ =============================================
+
+``cpl_owner`` and ``cpl_owner_valid`` give the record's owner. ``cpl_dirty``
+is the record's dirty flag. A timeout completion is decided in the same
+way from the votes received so far.
+
+Race flag
+~~~~~~~~~
+
+Let a completion first show ``cpl_valid`` in cycle *T*. ``cpl_race`` is set
+when the victim buffer, after every writeback operation accepted on an
+edge up to the end of cycle *T-2* and none later, holds a valid entry
+whose address equals the request's address and whose state is not I. An
+entry allocated with state I holds its index but never raises the flag.
+Operations accepted in cycle *T-1* or later are not seen, even if the
+completion waits at the port for many cycles.
+
+Trackers
+--------
+
+Entry states
+~~~~~~~~~~~~
+
+=============== =========================================================
+State           Meaning
+=============== =========================================================
+free            can be handed out by the intake
+active          allocated, waiting for votes; ages
+done            record complete, completion waiting in the collector
+timed out       timeout completion waiting in the collector
+quarantined     timeout completion taken, late votes still expected
+=============== =========================================================
+
+A request takes a free entry. A vote that completes the record of an
+active entry makes it done. A done entry becomes free when its completion
+transfers. A timed-out entry becomes free when its completion transfers if
+its record is complete by then, and quarantined otherwise. A quarantined
+entry becomes free when a late vote completes its record, or when
+``CONTROL.RELEASE`` is written. Timed-out and quarantined entries merge
+late votes like active ones, but never produce a second completion.
+
+Timeouts
+~~~~~~~~
+
+With ``TIMEOUT`` set to *P* > 0, a tick occurs every *P* counted cycles.
+A cycle is not counted while the completion port is stalled
+(``cpl_valid`` high and ``cpl_ready`` low) or while a vote at the head of
+a link FIFO is held back. Each active entry counts ticks from its
+allocation, and times out on its fourth tick, so between 3\ *P* and
+4\ *P* counted cycles after allocation. Only active entries age. The
+collector's own back-pressure therefore never causes a timeout.
+
+A timed-out entry produces one completion with ``cpl_timeout`` set. When
+the final vote and the timeout meet within one tick period, the entry
+produces exactly one completion, either the normal one or the timeout
+one, and the choice is not specified.
+
+Peer mask
+~~~~~~~~~
+
+The core uses an active peer mask, which it loads from ``PEER_MASK``
+only while no entry is active, done or timed out. Quarantined entries do
+not hold the change back. While ``PEER_MASK`` differs from the active
+mask, the change is pending and ``req_ready`` is low. Each request is
+completed under the active mask of the cycle in which it was taken,
+including requests that were taken in the two cycles after the write.
+A zero mask closes the intake.
+
+Ordering and conflicts
+----------------------
+
+=========================================== =============================
+Case                                        Outcome
+=========================================== =============================
+several votes for one entry in one cycle    all merged in one operation,
+                                            duplicates dropped by link
+                                            order
+votes for one entry in consecutive cycles   each merged, as if apart
+votes for different entries of one bank in  one goes ahead, the others
+one cycle                                   wait in their FIFOs; the bank
+                                            serves the links round-robin
+a vote for an entry on the edge that         not specified (merged or
+allocates it, or earlier                    dropped as free)
+a writeback at *T-2* or earlier against a   seen by the race flag
+completion that first shows in cycle *T*
+a writeback at *T-1* or later               not seen
+several completions ready at once           leave one per cycle, in an
+                                            order that is not specified
+the final vote and a timeout within one     exactly one completion
+tick period
+a late vote after a timeout                 merged; frees a quarantined
+                                            entry when it completes the
+                                            record
+=========================================== =============================
+
+Throughput
+----------
+
+With four votes per cycle that go to different banks or to one entry,
+seven votes per request and ``cpl_ready`` high, the collector resolves
+four requests every seven cycles, 571 per 1,000 cycles. The intake takes
+one request per cycle.
