@@ -7,7 +7,7 @@ THREADS ?= 8
 
 .PHONY: all check bench mutants coverage
 
-all: check
+all: bench
 
 # function checks on the RTL
 bench:
@@ -22,3 +22,8 @@ coverage:
 # stage fragments
 -include model/model.mk
 -include flow/flow.mk
+
+# landing checks, as CI runs them
+.PHONY: ci
+ci:
+	scripts/ci.sh

@@ -1,0 +1,94 @@
+Gaultheria-SRC integration notes
+================================
+
+Gaultheria-SRC is placed once per home-agent quadrant. This page lists what
+the quadrant around it must provide, beyond the port timing that the
+sign-off limits give.
+
+Clocks
+------
+
+``cfg_clk`` must be ``core_clk`` divided by 2, with every rising edge of
+``cfg_clk`` aligned to a rising edge of ``core_clk``. The block times the two
+clocks as one synchronous family and has no synchronizer between them, so
+the quadrant's clock divider must deliver both clocks to the block's pins
+with the same insertion delay, within the skew that the block's timing
+model allows for (the timing model lists both clock pins). A divider that
+inverts or shifts ``cfg_clk`` by half a ``core_clk`` period breaks every
+path between the domains.
+
+Both clocks must run while either reset is asserted, because the resets
+are synchronized and every flop has a synchronous reset.
+
+Resets
+------
+
+=============== ==============================================================
+Reset           Requirement
+=============== ==============================================================
+``core_rst_n``  The four link senders must clear their credit counters on the
+                same reset. After the reset the block returns eight credits
+                per link, one per cycle.
+``cfg_rst_n``   The AXI4-Lite master must share this reset, because the slave
+                drops every transfer in flight when it is reset.
+=============== ==============================================================
+
+After a core reset the intake stays closed until software writes
+``CONTROL.START``. Software should write ``PEER_MASK`` and ``TIMEOUT`` first
+(they keep their values over a core reset) and then ``START``. After a
+configuration reset ``PEER_MASK`` is zero and the intake closes as soon as
+the requests in flight have completed. Software then writes ``PEER_MASK``
+again.
+
+Home agent
+----------
+
+- The home agent holds at most ``VB_DEPTH`` writebacks in flight and names
+  each by its index on the writeback port. ``INFO.VB_DEPTH`` gives the
+  depth. An allocate of a valid entry, a retire of an invalid one or an
+  index beyond the depth is dropped and counted.
+- ``wb_ready`` depends on reset alone, so the home agent can always retire
+  an entry to make room.
+- A completion is taken by ``cpl_ready``. The tracker ID is free again from
+  the cycle after the transfer, and the intake can hand it out again.
+- The race flag covers writeback operations accepted at least two cycles
+  before the completion first shows at the port.
+
+Links and peers
+---------------
+
+- A peer must answer a snoop only after the request's transfer, because the
+  tracker ID is handed out on that edge.
+- After a link has been reset on its own, the votes that it lost leave
+  their requests to time out. Software then writes ``CONTROL.RELEASE`` to
+  return the quarantined entries, once no late vote can still arrive.
+
+Physical
+--------
+
+=================== ========================================================
+Item                Value
+=================== ========================================================
+supply pins         VDD and VSS straps on M9
+signal layers       M1 to M7
+keep-out            15 x 15 um thermal sensor and process monitor site with
+                    a 2 um halo, on the horizontal centerline at 40% of
+                    revision A's width; M8 and M9 may cross it
+pins                response links north, request, writeback and test
+                    west, completion, AXI4-Lite, clocks and resets south;
+                    none on the east edge and none in the east 8% of the
+                    north and south edges
+IR drop             the whole 3% per rail is the block's until the chip
+                    divides it between levels
+=================== ========================================================
+
+Revision B is 7% narrower at the east edge. Its west, north and south pins
+keep the positions of revision A, and its netlist is revision A's.
+
+Test
+----
+
+Scan uses eight chains, ``scan_in[7:0]`` to ``scan_out[7:0]``, shifted at
+100 MHz with ``scan_en`` and ``test_mode`` high. The chains invert, because
+the ASAP7 scan flops have only an inverted output. In ``test_mode`` both
+resets are taken straight from their ports.
