@@ -256,29 +256,65 @@ ties ``scan_out`` low. The chains are stitched after placement.
 Registers
 ---------
 
-====== ============= ====== ===========================================
-Offset Name          Access Fields
-====== ============= ====== ===========================================
-0x000  ``CONTROL``   W      [0] ``START`` opens the intake;
-                            [1] ``RELEASE`` frees every quarantined
-                            entry; both act when written with 1 and
-                            read as 0
-0x004  ``PEER_MASK`` RW     [7:0] the sockets that must vote on each
-                            request; reset 0
-0x008  ``TIMEOUT``   RW     [15:0] the age tick period in ``core_clk``
-                            cycles; 0 turns timeouts off; reset 0
-0x00C  ``ERROR``     RW1C   sticky error bits, below; reset 0
-0x010  ``STATUS``    R      [0] intake open; [1] peer-mask change
-                            pending; [15:8] active peer mask
-0x014  ``INFO``      R      [7:0] ``VB_DEPTH``; [31:16] 512, the tracker
-                            count
-0x020  ``REQUESTS``  R      requests taken
-0x024  ``COMPLETES`` R      completions taken, timeouts included
-0x028  ``TIMEOUTS``  R      timeout completions taken
-0x02C  ``VOTE_DROPS`` R     votes dropped
-0x030  ``WB_DROPS``  R      writeback operations dropped
-0x034  ``CONFLICTS`` R      completions taken whose record had a conflict
-====== ============= ====== ===========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 8 70
+
+   * - Offset
+     - Name
+     - Access
+     - Fields
+   * - 0x000
+     - ``CONTROL``
+     - W
+     - [0] ``START`` opens the intake. [1] ``RELEASE`` frees every
+       quarantined entry. Both act when written with 1 and read as 0.
+   * - 0x004
+     - ``PEER_MASK``
+     - RW
+     - [7:0] the sockets that must vote on each request, reset 0
+   * - 0x008
+     - ``TIMEOUT``
+     - RW
+     - [15:0] the age tick period in ``core_clk`` cycles, 0 turns
+       timeouts off, reset 0
+   * - 0x00C
+     - ``ERROR``
+     - RW1C
+     - sticky error bits (below), reset 0
+   * - 0x010
+     - ``STATUS``
+     - R
+     - [0] intake open, [1] peer-mask change pending, [15:8] active peer
+       mask
+   * - 0x014
+     - ``INFO``
+     - R
+     - [7:0] ``VB_DEPTH``, [31:16] the tracker count (512)
+   * - 0x020
+     - ``REQUESTS``
+     - R
+     - requests taken
+   * - 0x024
+     - ``COMPLETES``
+     - R
+     - completions taken, timeouts included
+   * - 0x028
+     - ``TIMEOUTS``
+     - R
+     - timeout completions taken
+   * - 0x02C
+     - ``VOTE_DROPS``
+     - R
+     - votes dropped
+   * - 0x030
+     - ``WB_DROPS``
+     - R
+     - writeback operations dropped
+   * - 0x034
+     - ``CONFLICTS``
+     - R
+     - completions taken whose record had a conflict
 
 The counters are 32 bits wide, wrap, and are cleared by a core reset.
 ``ERROR`` lives in the core domain. A core reset clears it, and a
@@ -314,16 +350,16 @@ Line states
 
 ``rspN_state``, ``wb_state`` and ``cpl_state`` use this code:
 
-==== ===== =====
-Code State Rank
-==== ===== =====
-0    I     0
-1    S     1
-2    E     3
-3    M     4
-4    F     2
+==== ======== =====
+Code State    Rank
+==== ======== =====
+0    I        0
+1    S        1
+2    E        3
+3    M        4
+4    F        2
 5-7  reserved
-==== ===== =====
+==== ======== =====
 
 The merged state of a record is the state of highest rank among its
 votes. A socket *claims* the line when its vote has ``fwd`` set or its

@@ -40,15 +40,14 @@ scan                        eight chains within 5% of each other
 Clocks and modes
 ----------------
 
-=========== ============= ======= ======= ==========================
-Clock       Source        func    shift   Logic
-=========== ============= ======= ======= ==========================
-``core_clk`` port         1.25 ns 10 ns   tracker, links, banks,
-                                          resolver, victim buffer,
-                                          counters
-``cfg_clk`` port          2.5 ns  10 ns   AXI4-Lite slave and
-                                          configuration registers
-=========== ============= ======= ======= ==========================
+============ ====== ======= ===== ========================================
+Clock        Source func    shift Logic
+============ ====== ======= ===== ========================================
+``core_clk`` port   1.25 ns 10 ns tracker, links, banks, resolver, victim
+                                  buffer, counters
+``cfg_clk``  port   2.5 ns  10 ns AXI4-Lite slave and configuration
+                                  registers
+============ ====== ======= ===== ========================================
 
 ``cfg_clk`` is divided from ``core_clk`` outside the block with its rising
 edges aligned to those of ``core_clk``. Both clocks are defined on their

@@ -1,0 +1,78 @@
+Gaultheria-SRC design review
+============================
+
+The plan was reviewed before any design work against the owner's
+requirements. Each finding below has a failing case, a fix that is now part
+of the specification, and the bench run or flow run that covers it. Bench
+runs are named by their plusargs (``test=NAME``) in ``design.json``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - Finding
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - serious
+     - With ``cpl_ready`` registered, completion A is taken in cycle *t* but shows again in *t+1* and is taken twice. Waiting for the registered ready halves the rate to 500 per 1,000 cycles, below 571. The AXI responses fail the same way.
+     - ``cpl_ready`` drives the load enable of the completion register directly (655 ps left after the port budget). A queue behind the register lets the resolver stall from a register. ``axil_bready`` and ``axil_rready`` do the same.
+     - bench ``test=review``: random ``cpl_ready``, each ID completed exactly once; ``test=workload`` figure ``cpl_per_kcycle``
+   * - R2
+     - serious
+     - With ``req_valid`` registered, requests taken in cycles *t* and *t+1* get the same ID, or the intake offers an ID every second cycle (500 per 1,000).
+     - ``req_valid`` advances the ID register directly (715 ps left).
+     - bench ``test=review``: back-to-back requests get unique IDs; ``test=workload`` figure ``alloc_per_kcycle``
+   * - R3
+     - serious
+     - An allocate of line L accepted four or six cycles after the final vote is missed by the completion for L in cycle 7. A completion stalled for 200 cycles misses an allocate made while it waits.
+     - The race flag covers operations accepted two or more cycles before the completion first shows. Every resolution past the compare applies allocates and retires until it is loaded into the completion register.
+     - bench ``test=race``: allocate and retire of the completing line at every offset, with and without a stalled ``cpl_ready``; Murphi pipeline model
+   * - R4
+     - serious
+     - A bank with one done entry takes final votes for Q and R in consecutive cycles; R is pushed into a full queue, lost, times out with every vote in and leaks.
+     - A bank takes an operation only if its done queue has a place after counting the operation in its merge stage.
+     - bench ``test=review``: four entries completing in one cycle with ``cpl_ready`` low; Murphi pipeline model
+   * - R5
+     - serious
+     - A victim-buffer entry's clock gate opens only on allocate or retire, so during reset its flops are never clocked and a valid bit that powered up at 1 stays 1.
+     - Every clock gate's enable is ORed with its domain's reset.
+     - four-state reset simulation with no unknown control output; ``signoff`` gate-level simulation from random starts
+   * - R6
+     - serious
+     - With ``cpl_ready`` low past the timeout, complete entries time out and get a second completion, and entries whose final votes wait in a link FIFO complete with a partial record.
+     - Done entries do not age, the age tick pauses while the completion port is stalled or a link head is held back, and a timed-out or quarantined entry never         qu completes again.
+     - bench ``test=timeout``: long ``cpl_ready`` stall with the timeout armed, then a real timeout with late votes and arantine
+   * - R7
+     - moderate
+     - With 64 entries held, a registered ``wb_ready`` either refuses the retire that would free an entry or lets an allocate overwrite a live entry.
+     - ``wb_ready`` depends on reset alone. The home agent names the entry, holds at most ``VB_DEPTH`` and reads the depth over AXI. Illegal operations are dropped, counted and flagged.
+     - bench ``test=errors``: full victim buffer with retire and an illegal allocate
+   * - R8
+     - moderate
+     - After a core reset alone, a stale vote for ID 0 merges into the new request that took ID 0, naming a wrong owner.
+     - The intake stays closed after a core reset until ``START`` is written, and every vote until then is dropped and counted.
+     - bench ``test=core_reset``: reset in mid-traffic, stale votes after release, first request after ``START``
+   * - R9
+     - moderate
+     - ``cfg_rst_n`` falls and on the next edge the AXI master completes a write while the registers load their reset values, so ``BVALID`` never comes. The request and writeback ports fail the same way.
+     - Both reset edges are synchronized, ready outputs fall one edge before the logic enters reset and rise one edge after it leaves. The AXI master shares ``cfg_rst_n``.
+     - bench ``test=core_reset`` and ``test=cfg_reset``: a transfer offered on every edge around assertion and in the first cycle after release
+   * - R10
+     - serious
+     - Sizing the die from 7,000 um2 of placed cells gives 36 to 43% starting utilization instead of 50%.
+     - The core is sized from the synthesized, scan-swapped area, and utilization excludes the keep-out.
+     - floorplan check in CI: utilization of the placed design
+   * - R11
+     - moderate
+     - Half of the victim buffer lands east of the keep-out and its compare spans 120 um.
+     - The address table moves to the south edge east of the keep-out; the west side below the banks holds the victim buffer and the intake.
+     - placement picture and the compare path's slack in the placement run record
+
+Three points came up without a failing case and are now stated in the
+specification: the first-vote flag clears on the edge that writes the first
+record, quarantined entries do not hold back a peer-mask change, and the
+static IR drop depends on strap widths and pitches that the power grid sets
+and its first sign-off run measures.
