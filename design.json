@@ -31,7 +31,20 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=errors",
+      "+test=timeout",
+      "+test=mask",
+      "+test=core_reset",
+      "+test=cfg_reset",
+      "+test=axi",
+      "+test=race",
+      "+test=review"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "tb/src_model.sv",
