@@ -136,11 +136,18 @@ the same cycle.
   ``CONTROL.START`` is written;
 - the active peer mask is zero;
 - a peer-mask change is pending;
-- fewer than two free IDs remain.
+- the intake holds no free ID to offer.
 
-Otherwise ``req_ready`` is high, and the intake takes a request in every
-cycle. A burst from idle therefore gets 1,000 allocations per 1,000
-cycles.
+The intake picks the next ID on an edge where the offered ID transfers, or
+where it holds none. It takes the lowest free entry of the first bank after
+the bank of the offered ID (``id[2:0]``), skipping the bank of the offered
+ID and the bank of the ID taken on the previous edge, whose free lists are
+still being updated. All 512 IDs can be in flight at once. An ID freed by a
+completion that transfers on edge *c* can be offered from edge *c+2* and
+taken on edge *c+3* at the earliest. ``req_ready`` can therefore be low for
+one or two cycles while free IDs remain, when every free ID lies in those
+two banks. A burst from idle takes one request per cycle, 1,000
+allocations per 1,000 cycles.
 
 A vote for an ID is accepted if it reaches the port at least one cycle
 after the edge on which the request took that ID. Whether a vote that
@@ -229,8 +236,13 @@ The slave takes a write address and its data on the same edge. It raises
 ``axil_awready`` and ``axil_wready`` together, only while both valid
 inputs are high and no write response is waiting (or the waiting response
 transfers on the same edge). The master may present the two channels in
-either order. Reads are taken one at a time in the same way. Address bits
-[1:0] are ignored. Byte strobes apply to every writable field.
+either order. A write takes effect on the edge that accepts it, and its
+response follows one ``cfg_clk`` cycle later, so the slave takes at most
+one write every two ``cfg_clk`` cycles. Reads are taken one at a time.
+``axil_rvalid`` rises two ``cfg_clk`` cycles after the edge that accepts
+the address, so the slave takes at most one read every three cycles.
+Address bits [1:0] are ignored. Byte strobes apply to every writable
+field.
 
 ``axil_bresp`` and ``axil_rresp`` are ``OKAY`` (0) for a register in the
 map below and ``SLVERR`` (2) for any other address. A write to a
@@ -318,8 +330,9 @@ Registers
 
 The counters are 32 bits wide, wrap, and are cleared by a core reset.
 ``ERROR`` lives in the core domain. A core reset clears it, and a
-configuration reset does not. Writing 1 to a bit clears it. An error on
-the same cycle as its clear sets the bit again.
+configuration reset does not. Writing 1 to a bit clears it in the first
+``core_clk`` cycle of the write's ``cfg_clk`` cycle. An error in that same
+cycle sets the bit again, and an error in the following cycle is kept.
 
 ``ERROR`` bits:
 
@@ -451,9 +464,11 @@ Timeouts
 ~~~~~~~~
 
 With ``TIMEOUT`` set to *P* > 0, a tick occurs every *P* counted cycles.
-A cycle is not counted while the completion port is stalled
-(``cpl_valid`` high and ``cpl_ready`` low) or while a vote at the head of
-a link FIFO is held back. Each active entry counts ticks from its
+A cycle is not counted when, in the cycle before it, the completion
+port was stalled (``cpl_valid`` high and ``cpl_ready`` low) or a vote at the
+head of a link FIFO was held back. The pause comes one cycle late, so that
+neither ``cpl_ready`` nor the steering logic lies on the tick path, and it
+skips exactly as many cycles as were stalled. Each active entry counts ticks from its
 allocation, and times out on its fourth tick, so between 3\ *P* and
 4\ *P* counted cycles after allocation. Only active entries age. The
 collector's own back-pressure therefore never causes a timeout.
@@ -470,9 +485,10 @@ The core uses an active peer mask, which it loads from ``PEER_MASK``
 only while no entry is active, done or timed out. Quarantined entries do
 not hold the change back. While ``PEER_MASK`` differs from the active
 mask, the change is pending and ``req_ready`` is low. Each request is
-completed under the active mask of the cycle in which it was taken,
-including requests that were taken in the two cycles after the write.
-A zero mask closes the intake.
+completed under the active mask of the cycle in which it was taken. The
+intake can still take requests on the four ``core_clk`` edges after the
+edge that accepts the ``PEER_MASK`` write, and those complete under the old
+mask. A zero mask closes the intake.
 
 Ordering and conflicts
 ----------------------

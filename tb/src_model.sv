@@ -276,23 +276,18 @@ class src_model;
 
   // Request taken on the edge that ends cycle c
   function void request(longint c, int id, logic [45:0] line, logic [3:0] request_opcode, logic [5:0] request_agent);
-    int free_before;
-
     if (!intake_open)
       fail(c, $sformatf("request took ID %0d while the intake is closed", id));
     if (in_flight() == 0 && mask_reg != active_mask) begin
-      if (c <= mask_write_cycle + 3 && active_mask != 8'h00)
+      if (c <= mask_write_cycle + 5 && active_mask != 8'h00)
         fail(c, "bench: request offered in the peer-mask write window while idle");
       active_mask = mask_reg;
     end
-    if (active_mask != mask_reg && c > mask_write_cycle + 2)
+    if (active_mask != mask_reg && c > mask_write_cycle + 4)
       fail(c, $sformatf("request took ID %0d while a peer-mask change is pending since the write in cycle %0d", id, mask_write_cycle));
     if (active_mask == 8'h00)
       fail(c, $sformatf("request took ID %0d under a zero peer mask", id));
 
-    free_before = free_count();
-    if (free_before < 2)
-      fail(c, $sformatf("request took ID %0d with %0d free IDs", id, free_before));
     if (state[id] != FREE) begin
       fail(c, $sformatf("request took ID %0d, which is still in use", id));
       return;
