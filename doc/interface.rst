@@ -19,7 +19,7 @@ Name          Value
 ``SOCKETS``   8 sockets, numbered 0 to 7
 ``LINKS``     4 response links
 ``FIFO``      8 votes of buffering (credits) per link
-``VB_DEPTH``  64 victim-buffer entries (top-level parameter)
+``VB_DEPTH``  48 victim-buffer entries (top-level parameter)
 ============  ====================================================
 
 Clocks and resets
@@ -194,6 +194,7 @@ Port                  Direction Description
 ``cpl_valid``         out       a completion is offered
 ``cpl_id``            out [8:0] tracker ID of the request
 ``cpl_state``         out [2:0] state granted to the requester
+``cpl_peer_state``    out [2:0] merged state of the peers' votes
 ``cpl_owner``         out [2:0] socket that supplies the data
 ``cpl_owner_valid``   out       ``cpl_owner`` is meaningful
 ``cpl_dirty``         out       some socket reported hit-dirty
@@ -421,8 +422,10 @@ Class Request          Granted ``cpl_state``
 3     read current     I
 ===== ================ =============================================
 
-``cpl_owner`` and ``cpl_owner_valid`` give the record's owner. ``cpl_dirty``
-is the record's dirty flag. A timeout completion is decided in the same
+``cpl_peer_state`` gives the record's merged state (the state of highest
+rank among the votes, I when none holds the line), so that the home agent
+sees whether memory is stale. ``cpl_owner`` and ``cpl_owner_valid`` give the
+record's owner. ``cpl_dirty`` is the record's dirty flag. A timeout completion is decided in the same
 way from the votes received so far.
 
 Race flag

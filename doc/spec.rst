@@ -149,13 +149,29 @@ priority over the RAM's data, and the first-vote flag clears on the edge
 that writes the first record.
 
 Up to four entries can complete in one cycle, but only one resolves per
-cycle. Each bank therefore has a done queue, and takes an operation in
-cycle 1 only if the queue has a free place for it after counting the
-operation already in its merge stage (design review R4). The resolver
-serves the banks round-robin. It pops a done queue only when the
-completion queue behind the completion register has a place for the
-resolution, counting those already in the resolver's stages, so the
-resolver stalls from a register (design review R1).
+cycle. Each bank therefore has a three-entry done queue, and takes an
+operation in cycle 1 only if the queue has a free place for it after
+counting the operation already in its merge stage (design review R4). Two
+entries were enough for the workload, but under random completion stalls
+they held the banks back twice as often. The resolver serves the banks
+round-robin.
+
+The resolver pops a done queue on credit, so that it stalls from a register
+(design review R1). The pop cannot wait for ``cpl_ready``, which arrives
+560 ps into the cycle and would have to reach the eight banks and the
+address-table read row. A popped resolution spends four cycles in the
+resolver's three stages and the completion register before its place can
+be counted free again, so one pop per cycle needs five places: the
+completion register and a four-entry completion queue behind it. Every
+queue entry keeps its address and match vector up to date.
+
+The intake prefetches one free ID. Each bank offers its lowest free entry
+from a registered candidate, and the intake takes the candidate of the
+first bank after the bank of the offered ID. It skips the bank of the
+offered ID and the bank of the ID taken on the previous edge, because their
+candidates do not yet show the allocation. This keeps the 64-entry search
+off the path from ``req_valid``, which drives the ID register directly
+(design review R2).
 
 Every resolution that has passed the victim-buffer compare keeps applying
 the writeback operations of later cycles until it is loaded into the

@@ -2,7 +2,7 @@
 module gaultheria_src
   import gaultheria_pkg::*;
 #(
-  parameter int VB_DEPTH = 64
+  parameter int VB_DEPTH = 48
 ) (
   input logic core_clk,
   input logic cfg_clk,
@@ -60,6 +60,7 @@ module gaultheria_src
   output logic [2:0] cpl_state,
   output logic [2:0] cpl_owner,
   output logic cpl_owner_valid,
+  output logic [2:0] cpl_peer_state,
   output logic cpl_dirty,
   output logic cpl_race,
   output logic cpl_timeout,
@@ -362,6 +363,7 @@ module gaultheria_src
     .cpl_state(cpl_state),
     .cpl_owner(cpl_owner),
     .cpl_owner_valid(cpl_owner_valid),
+    .cpl_peer_state(cpl_peer_state),
     .cpl_dirty(cpl_dirty),
     .cpl_race(cpl_race),
     .cpl_timeout(cpl_timeout),

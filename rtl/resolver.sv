@@ -31,6 +31,7 @@ module resolver
   output logic [2:0] cpl_state,
   output logic [2:0] cpl_owner,
   output logic cpl_owner_valid,
+  output logic [2:0] cpl_peer_state,
   output logic cpl_dirty,
   output logic cpl_race,
   output logic cpl_timeout,
@@ -71,6 +72,7 @@ module resolver
   typedef struct packed {
     logic [8:0] id;
     logic [2:0] state;
+    logic [2:0] peer_state;
     logic [2:0] owner;
     logic owner_valid;
     logic dirty;
@@ -259,6 +261,7 @@ module resolver
   // decide the granted state
   always_comb begin
     decided.id = {stage6_head.entry, stage6_bank};
+    decided.peer_state = stage6_head.state;
     decided.owner = stage6_head.owner;
     decided.owner_valid = stage6_head.owner_valid;
     decided.dirty = stage6_head.dirty;
@@ -319,6 +322,7 @@ module resolver
       cpl_valid <= 1'b0;
       cpl_id <= '0;
       cpl_state <= '0;
+      cpl_peer_state <= '0;
       cpl_owner <= '0;
       cpl_owner_valid <= 1'b0;
       cpl_dirty <= 1'b0;
@@ -332,6 +336,7 @@ module resolver
       if (load && source_valid) begin
         cpl_id <= source.id;
         cpl_state <= source.state;
+        cpl_peer_state <= source.peer_state;
         cpl_owner <= source.owner;
         cpl_owner_valid <= source.owner_valid;
         cpl_dirty <= source.dirty;
