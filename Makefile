@@ -27,3 +27,15 @@ coverage:
 .PHONY: ci
 ci:
 	scripts/ci.sh
+
+# four-state reset simulation, and the same on a copy with a lost reset
+.PHONY: four-state four-state-bad
+four-state:
+	tests/four_state/run.sh build/four_state
+
+four-state-bad:
+	rm -rf build/four_state_bad
+	mkdir -p build/four_state_bad/src
+	cp -r rtl build/four_state_bad/src/
+	patch -d build/four_state_bad/src -p1 < tests/cases/four_state_lost_reset.patch
+	tests/four_state/run.sh build/four_state_bad build/four_state_bad/src

@@ -41,6 +41,8 @@ step_fails() {
 }
 
 step function signoff run "$config" --only lock,design,bench,mutants -j "$threads" --out build/signoff/ci-function
+step four-state make four-state
+step_fails four-state-bad make four-state-bad
 step place make place-gp THREADS=8
 step early make early
 step floorplan make check-floorplan
