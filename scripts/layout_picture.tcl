@@ -1,0 +1,20 @@
+# Gaultheria-SRC layout picture
+
+# Run it with openroad -gui on a database given in PICTURE_ODB, writing
+# PICTURE_PNG. The die is drawn 900 pixels wide with cells, macros and
+# blockages, and without nets.
+read_db $::env(PICTURE_ODB)
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set dbu [$block getDbUnitsPerMicron]
+
+gui::fit
+gui::set_display_controls "*" visible false
+gui::set_display_controls "Layers/*" visible true
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Instances/Physical/*" visible false
+gui::set_display_controls "Misc/Instances/Blockages" visible true
+save_image -area [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]] \
+  -width 900 $::env(PICTURE_PNG)
+puts "Wrote $::env(PICTURE_PNG)"
+exit
