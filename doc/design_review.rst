@@ -73,6 +73,46 @@ runs are named by their plusargs (``test=NAME``) in ``design.json``.
 
 Three points came up without a failing case and are now stated in the
 specification: the first-vote flag clears on the edge that writes the first
-record, quarantined entries do not hold back a peer-mask change, and the
-static IR drop depends on strap widths and pitches that the power grid sets
-and its first sign-off run measures.
+record, how quarantined entries meet a peer-mask change (settled by the
+protocol model check below), and the static IR drop, which depends on strap
+widths and pitches that the power grid sets and its first sign-off run
+measures.
+
+Protocol model check
+--------------------
+
+The Murphi models (*Protocol model check*) found two more faults after the
+review. They were fixed the same way and are covered as listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - Finding
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - M1
+     - serious
+     - Entry 1 is taken under peer mask {1}, software writes 0 to
+       ``PEER_MASK``, entry 1 times out and is quarantined, and the mask
+       change takes effect. Socket 1's late vote is then dropped as
+       ``VOTE_MASK``. With the check relaxed, an entry quarantined under
+       {1, 2} is freed by socket 1 alone after a change to {1}, and socket
+       2's old vote merges into the next request on that ID.
+     - Quarantined entries hold back a peer-mask change like every other
+       entry that is not free, and ``RELEASE`` frees them when their votes
+       are lost.
+     - message model (a copy without the hold-back fails in nine steps);
+       bench ``test=mask``: a quarantined entry holds the change until its
+       late votes or ``RELEASE``
+   * - M2
+     - serious
+     - An allocate accepted four cycles after the final vote sits in the
+       writeback port register while the resolution is compared, and
+       reaches the victim buffer only after it, so the completion in cycle
+       7 misses it (the case of R3).
+     - The compare applies the port register too.
+     - pipeline model (a copy without it fails in eight cycles); bench
+       ``test=race``

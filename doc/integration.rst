@@ -53,6 +53,8 @@ Home agent
   the cycle after the transfer, and the intake can hand it out again.
 - The race flag covers writeback operations accepted at least two cycles
   before the completion first shows at the port.
+- A core reset clears the victim buffer, so the home agent must forget its
+  writebacks in flight on the same reset.
 
 Links and peers
 ---------------
@@ -62,6 +64,8 @@ Links and peers
 - After a link has been reset on its own, the votes that it lost leave
   their requests to time out. Software then writes ``CONTROL.RELEASE`` to
   return the quarantined entries, once no late vote can still arrive.
+  Quarantined entries hold back a peer-mask change, so ``RELEASE`` is also
+  needed before a new ``PEER_MASK`` takes effect while any remain.
 
 Physical
 --------

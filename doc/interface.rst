@@ -282,6 +282,8 @@ Registers
      - W
      - [0] ``START`` opens the intake. [1] ``RELEASE`` frees every
        quarantined entry. Both act when written with 1 and read as 0.
+       Write ``START`` after a core reset, and ``RELEASE``, only once no
+       vote for an affected request can still arrive.
    * - 0x004
      - ``PEER_MASK``
      - RW
@@ -458,7 +460,8 @@ quarantined     timeout completion taken, late votes still expected
 A request takes a free entry. A vote that completes the record of an
 active entry makes it done. A done entry becomes free when its completion
 transfers. A timed-out entry becomes free when its completion transfers if
-its record is complete by then, and quarantined otherwise. A quarantined
+its record is complete by then, including a record that a late vote
+completes on the edge of the transfer, and quarantined otherwise. A quarantined
 entry becomes free when a late vote completes its record, or when
 ``CONTROL.RELEASE`` is written. Timed-out and quarantined entries merge
 late votes like active ones, but never produce a second completion.
@@ -476,7 +479,9 @@ allocation, and times out on its fourth tick, so between 3\ *P* and
 4\ *P* counted cycles after allocation. Only active entries age. The
 collector's own back-pressure therefore never causes a timeout.
 
-A timed-out entry produces one completion with ``cpl_timeout`` set. When
+A timed-out entry produces one completion with ``cpl_timeout`` set. It
+carries the votes merged before the timeout operation entered the bank,
+and never a later one, even one that arrives before ``cpl_valid``. When
 the final vote and the timeout meet within one tick period, the entry
 produces exactly one completion, either the normal one or the timeout
 one, and the choice is not specified.
@@ -485,9 +490,14 @@ Peer mask
 ~~~~~~~~~
 
 The core uses an active peer mask, which it loads from ``PEER_MASK``
-only while no entry is active, done or timed out. Quarantined entries do
-not hold the change back. While ``PEER_MASK`` differs from the active
-mask, the change is pending and ``req_ready`` is low. Each request is
+only while every entry is free. Quarantined entries hold the change back
+too, so that every entry in flight, and every late vote for it, is judged
+against the mask under which its request was taken. While ``PEER_MASK``
+differs from the active mask, the change is pending and ``req_ready`` is
+low. When votes have been lost (after a link reset, or after a
+configuration reset has cleared ``PEER_MASK``), write
+``CONTROL.RELEASE`` to free the quarantined entries so that the change can
+take effect. Each request is
 completed under the active mask of the cycle in which it was taken. The
 intake can still take requests on the four ``core_clk`` edges after the
 edge that accepts the ``PEER_MASK`` write, and those complete under the old

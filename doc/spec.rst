@@ -173,9 +173,11 @@ candidates do not yet show the allocation. This keeps the 64-entry search
 off the path from ``req_valid``, which drives the ID register directly
 (design review R2).
 
-Every resolution that has passed the victim-buffer compare keeps applying
-the writeback operations of later cycles until it is loaded into the
-completion register. An allocate is compared with the resolution's address,
+The compare applies the operation in the writeback port register as well
+as the victim buffer's entries, because that operation reaches the entries
+only on the next edge. Every resolution that has passed the compare keeps
+applying the writeback operations of later cycles until it is loaded into
+the completion register. An allocate is compared with the resolution's address,
 and a retire clears its index from the match vector. This gives the race
 rule of *Gaultheria-SRC interface*, section Race flag: a completion that first shows in cycle
 *T* sees every writeback operation accepted up to cycle *T-2* (design

@@ -32,7 +32,7 @@ module vote_bank
   localparam int DONE_DEPTH = 3;
   localparam int RECORD_BITS = $bits(record_t);
 
-  // entry states, busy while bit 2 or bit 1 is set
+  // entry states
   localparam logic [2:0] ENTRY_FREE = 3'b000;
   localparam logic [2:0] ENTRY_QUARANTINED = 3'b001;
   localparam logic [2:0] ENTRY_TIMED_OUT = 3'b010;
@@ -47,6 +47,7 @@ module vote_bank
   logic [ENTRIES-1:0] entry_live;
   logic [ENTRIES-1:0] entry_expired;
   logic [ENTRIES-1:0] entry_busy;
+  logic [ENTRIES-1:0] entry_quarantined;
   logic [ENTRIES-1:0] first_vote;
   logic [ENTRIES-1:0] alloc_hit;
   logic [ENTRIES-1:0] candidate_hit;
@@ -447,7 +448,8 @@ module vote_bank
     assign entry_free[entry] = state == ENTRY_FREE;
     assign entry_live[entry] = state[2] && state != ENTRY_DONE;
     assign entry_expired[entry] = state == ENTRY_EXPIRED;
-    assign entry_busy[entry] = state[2] || state[1];
+    assign entry_busy[entry] = state != ENTRY_FREE;
+    assign entry_quarantined[entry] = state == ENTRY_QUARANTINED;
     assign first_vote[entry] = first;
 
     // Advance the entry by its event of highest priority. Each event only
@@ -580,7 +582,7 @@ module vote_bank
   assert property (@(posedge clk) disable iff (rst) !alloc_valid || entry_free[alloc_entry]);
 
   assert property (@(posedge clk) disable iff (rst)
-    !retire_valid || (entry_busy[retire_entry] && !entry_live[retire_entry]));
+    !retire_valid || (entry_busy[retire_entry] && !entry_live[retire_entry] && !entry_quarantined[retire_entry]));
 
   for (genvar link = 0; link < LINKS; link++) begin : g_vote_check
     assert property (@(posedge clk) disable iff (rst)
