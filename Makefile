@@ -39,3 +39,16 @@ four-state-bad:
 	cp -r rtl build/four_state_bad/src/
 	patch -d build/four_state_bad/src -p1 < tests/cases/four_state_lost_reset.patch
 	tests/four_state/run.sh build/four_state_bad build/four_state_bad/src
+
+# scan shift through every chain of the placed database, and the same
+# against a chain file with one flop moved
+SCAN_DATABASE ?= build/flow/results/asap7/$(TOP)/base/3_place.odb
+SCAN_CHAINS ?= build/flow/results/asap7/$(TOP)/base/scan_chains.txt
+.PHONY: scan-shift scan-shift-bad
+scan-shift:
+	tests/scan_shift/run.sh $(SCAN_DATABASE) $(SCAN_CHAINS) build/scan_shift
+
+scan-shift-bad:
+	mkdir -p build/scan_shift_bad
+	awk -f tests/cases/scan_chain_moved.awk $(SCAN_CHAINS) > build/scan_shift_bad/scan_chains.txt
+	tests/scan_shift/run.sh $(SCAN_DATABASE) build/scan_shift_bad/scan_chains.txt build/scan_shift_bad
