@@ -43,7 +43,8 @@
       "+test=cfg_reset",
       "+test=axi",
       "+test=race",
-      "+test=review"
+      "+test=review",
+      "+test=entries"
     ]
   },
   "spec": "doc/spec.rst",

@@ -6,6 +6,7 @@ module gaultheria_src_tb;
   localparam int BANKS = 8;
   localparam int FIFO = 8;
   localparam int TRACKERS = 512;
+  localparam int VB_DEPTH = 48;
   localparam int RING = 256;
   localparam int LINE_POOL = 32;
   localparam int POOL = 4;
@@ -14,6 +15,7 @@ module gaultheria_src_tb;
   localparam logic [1:0] PLAN_NONE = 2'd0;
   localparam logic [1:0] PLAN_POOL = 2'd1;
   localparam logic [1:0] PLAN_RANDOM = 2'd2;
+  localparam logic [1:0] PLAN_FIRST = 2'd3;
 
   localparam int READY_ON = 0;
   localparam int READY_OFF = 1;
@@ -115,6 +117,7 @@ module gaultheria_src_tb;
   logic cpl_valid;
   logic [8:0] cpl_id;
   logic [2:0] cpl_state;
+  logic [2:0] cpl_peer_state;
   logic [2:0] cpl_owner;
   logic cpl_owner_valid;
   logic cpl_dirty;
@@ -199,6 +202,7 @@ module gaultheria_src_tb;
     .cpl_state(cpl_state),
     .cpl_owner(cpl_owner),
     .cpl_owner_valid(cpl_owner_valid),
+    .cpl_peer_state(cpl_peer_state),
     .cpl_dirty(cpl_dirty),
     .cpl_race(cpl_race),
     .cpl_timeout(cpl_timeout),
@@ -234,7 +238,7 @@ module gaultheria_src_tb;
   logic sampled_wb_ready;
   logic [3:0] sampled_credit;
   logic sampled_cpl_valid;
-  logic [28:0] sampled_cpl;
+  logic [31:0] sampled_cpl;
   logic sampled_awready;
   logic sampled_wready;
   logic sampled_bvalid;
@@ -299,7 +303,7 @@ module gaultheria_src_tb;
   longint stall_until;
   bit last_cpl_valid;
   bit last_cpl_taken;
-  logic [28:0] last_cpl;
+  logic [31:0] last_cpl;
   longint completions_taken;
   longint seen_cycle [TRACKERS];
   longint seen_taken [TRACKERS];
@@ -367,8 +371,8 @@ module gaultheria_src_tb;
   endfunction
 
   // Map a completion port sample to its fields
-  function automatic logic [28:0] completion_bundle();
-    return {cpl_id, cpl_state, cpl_owner, cpl_owner_valid, cpl_dirty, cpl_race, cpl_timeout, cpl_opcode, cpl_agent};
+  function automatic logic [31:0] completion_bundle();
+    return {cpl_peer_state, cpl_id, cpl_state, cpl_owner, cpl_owner_valid, cpl_dirty, cpl_race, cpl_timeout, cpl_opcode, cpl_agent};
   endfunction
 
   function automatic void sample_outputs();
@@ -500,6 +504,12 @@ module gaultheria_src_tb;
       end
       PLAN_RANDOM:
         plan_random(id, c);
+      PLAN_FIRST: begin
+        int first = 0;
+        while (!model.mask[id][first])
+          first++;
+        schedule_vote(random_vote(id, first, POOL), c + 1);
+      end
       default: ;
     endcase
   endfunction
@@ -749,8 +759,8 @@ module gaultheria_src_tb;
           error($sformatf("completion outputs changed while cpl_ready was low: %h to %h", last_cpl, sampled_cpl));
       end else begin
         int latency;
-        latency = model.completion_shown(c, id, sampled_cpl[19:17], sampled_cpl[16:14], sampled_cpl[13], sampled_cpl[12], sampled_cpl[11],
-                                         sampled_cpl[10], sampled_cpl[9:6], sampled_cpl[5:0]);
+        latency = model.completion_shown(c, id, sampled_cpl[19:17], sampled_cpl[31:29], sampled_cpl[16:14], sampled_cpl[13],
+                                         sampled_cpl[12], sampled_cpl[11], sampled_cpl[10], sampled_cpl[9:6], sampled_cpl[5:0]);
         seen_cycle[id] = c;
         seen_race[id] = sampled_cpl[11];
         seen_timeout[id] = sampled_cpl[10];
@@ -802,7 +812,7 @@ module gaultheria_src_tb;
 
       // check the intake rules, reporting each episode once
       closed = sampled_req_ready && !model.intake_open;
-      zero = sampled_req_ready && model.mask_reg == 8'h00 && c > model.mask_write_cycle + 4 && model.in_flight() == 0;
+      zero = sampled_req_ready && model.mask_reg == 8'h00 && c > model.mask_write_cycle + 4 && model.all_free();
       pending = sampled_req_ready && model.change_pending() && c > model.mask_write_cycle + 4;
       if (closed && !closed_reported)
         error("req_ready high while the intake is closed");
@@ -1278,8 +1288,8 @@ module gaultheria_src_tb;
       release_core_reset();
       next_cycle(8);
       axi_read(REG_INFO, info);
-      if (info[31:16] != 16'd512 || info[7:0] == 8'd0 || info[7:0] > 8'd127)
-        error($sformatf("INFO reads %h", info));
+      if (info[31:16] != 16'd512 || info[7:0] != 8'(VB_DEPTH))
+        error($sformatf("INFO reads %h, expected %0d trackers and a victim-buffer depth of %0d", info, TRACKERS, VB_DEPTH));
       model.vb_depth = int'(info[7:0]);
       $display("[%0d] boot: VB_DEPTH %0d, peer mask %h, timeout %0d", cycle, model.vb_depth, peer_mask, timeout);
       if (peer_mask != 8'h00)
@@ -1860,7 +1870,7 @@ module gaultheria_src_tb;
       expect_error_bits(8'h04, "outside the new mask");
       clear_errors();
 
-      $display("[%0d] mask: quarantined entries do not hold the change back", cycle);
+      $display("[%0d] mask: a quarantined entry holds the change until its late votes", cycle);
       axi_write(REG_TIMEOUT, 32'd20);
       take(1);
       q = int'(taken_queue[0].id);
@@ -1873,13 +1883,38 @@ module gaultheria_src_tb;
       next_cycle(4);
       axi_write(REG_PEER_MASK, 32'hf0);
       next_cycle(10);
-      expect_register(REG_STATUS, 32'h0000_f001, 32'h0000_ff03, "STATUS with a quarantined entry");
+      expect_register(REG_STATUS, 32'h0000_0f03, 32'h0000_ff03, "STATUS with a quarantined entry");
+      begin
+        longint held_count = requests_taken;
+        request_queue.push_back(make_request(PLAN_POOL));
+        next_cycle(40);
+        if (requests_taken != held_count)
+          error("request taken while a quarantined entry holds a peer-mask change");
+      end
+      finish_votes(q, 2, 1);
+      settle("late votes before the change", 300);
+      expect_register(REG_STATUS, 32'h0000_f001, 32'h0000_ff03, "STATUS after the late votes");
+
+      $display("[%0d] mask: RELEASE lets the change go ahead when late votes are lost", cycle);
+      axi_write(REG_TIMEOUT, 32'd20);
+      take(1);
+      q = int'(taken_queue[0].id);
+      send_random_vote(0, q, 4, 1);
+      wait_completion(q, taken_queue[0].cycle, 4 * 20 + 40, "quarantine before RELEASE");
+      if (!seen_timeout[q])
+        error("incomplete request completed without timeout");
+      axi_write(REG_TIMEOUT, 32'd0);
+      next_cycle(4);
+      axi_write(REG_PEER_MASK, 32'h0f);
+      next_cycle(10);
+      expect_register(REG_STATUS, 32'h0000_f003, 32'h0000_ff03, "STATUS with a quarantined entry");
+      axi_write(REG_CONTROL, 32'h2);
+      next_cycle(5);
+      expect_register(REG_STATUS, 32'h0000_0f01, 32'h0000_ff03, "STATUS after RELEASE");
       take(3);
       foreach (taken_queue[i])
         finish_votes(int'(taken_queue[i].id), i, 1);
       settle("new mask", 300);
-      axi_write(REG_CONTROL, 32'h2);
-      next_cycle(5);
 
       $display("[%0d] mask: zero mask closes the intake", cycle);
       axi_write(REG_PEER_MASK, 32'h00);
@@ -2411,6 +2446,162 @@ module gaultheria_src_tb;
       check_counters("review");
     endtask
 
+    // Offer spaced requests
+    task automatic take_spaced(int n, int spacing, string where, logic [1:0] plan = PLAN_NONE);
+      longint deadline = cycle + 100 + n * (spacing + 2);
+      longint start = cycle + 1;
+      taken_queue.delete();
+      for (int i = 0; i < n; i++) begin
+        request_t r = make_request(plan);
+        r.not_before = start + i * spacing;
+        request_queue.push_back(r);
+      end
+      while (taken_queue.size() < n) begin
+        if (cycle > deadline) begin
+          error($sformatf("%s: the intake took %0d of %0d requests with %0d entries free in the model", where,
+                          taken_queue.size(), n, model.free_count()));
+          finish_fail();
+        end
+        next_cycle();
+      end
+    endtask
+
+    // Time out every entry, shifting the allocations a quarter period per round
+    task automatic early_timeouts(int period, int spacing, int rounds);
+      int group = period / spacing;
+      bit checked [TRACKERS];
+      int unchecked = TRACKERS;
+      int round = 0;
+
+      foreach (checked[i])
+        checked[i] = 0;
+      axi_write(REG_TIMEOUT, period);
+      while (unchecked > 0 && round < rounds) begin
+        longint start;
+        int closest = 4 * period;
+
+        next_cycle(round * period / 4 % period + 1);
+        start = cycle;
+        take_spaced(TRACKERS, spacing, "early timeouts");
+        settle("early timeouts", 8 * period + 600);
+
+        // A tick lost at allocation shows a period early, behind at most one tick's group
+        foreach (taken_queue[i]) begin
+          int id = int'(taken_queue[i].id);
+          longint margin = model.timeout_elapsed[id] - 3 * period;
+          if (margin < closest)
+            closest = int'(margin);
+          if (margin < period - group && !checked[id]) begin
+            checked[id] = 1;
+            unchecked--;
+          end
+        end
+        $display("[%0d] entries: round %0d of early timeouts took %0d cycles, closest %0d cycles past 3P, %0d entries not yet tight",
+                 cycle, round, cycle - start, closest, unchecked);
+        axi_write(REG_CONTROL, 32'h2);
+        round++;
+      end
+      if (unchecked > 0)
+        error($sformatf("bench: %0d entries never timed out within %0d cycles of 3P, so a tick lost at their allocation would pass",
+                        unchecked, period - group));
+    endtask
+
+    // Time each transfer against its final vote
+    task automatic late_votes(int count, int offset, int late_socket);
+      int handled = 0;
+      longint deadline = cycle + 200 + 40 * count;
+
+      ready_mode = READY_OFF;
+      while (handled < count) begin
+        int id;
+        longint vote_at;
+        longint transfer_at;
+
+        while (!sampled_cpl_valid || last_cpl_taken) begin
+          if (cycle > deadline) begin
+            error($sformatf("late votes: %0d of %0d timeout completions seen", handled, count));
+            finish_fail();
+          end
+          next_cycle();
+        end
+        id = int'(sampled_cpl[28:20]);
+        if (!sampled_cpl[10])
+          error($sformatf("late votes: completion for ID %0d without timeout", id));
+        vote_at = offset < 0 ? cycle - offset : cycle;
+        transfer_at = vote_at + offset;
+        send_random_vote(handled % LINKS, id, late_socket, int'(vote_at - cycle));
+        wait_cycle(transfer_at);
+        ready_mode = READY_ON;
+        next_cycle();
+        ready_mode = READY_OFF;
+        if (seen_taken[id] != transfer_at)
+          error($sformatf("bench: completion for ID %0d taken in cycle %0d, not %0d", id, seen_taken[id], transfer_at));
+        handled++;
+      end
+      next_cycle(12);
+    endtask
+
+    // Park entries in quarantine
+    task automatic park(int count, string where);
+      take_spaced(count, 1, where, PLAN_FIRST);
+      ready_mode = READY_ON;
+      settle(where, 3000);
+    endtask
+
+    // Free two entries of each bank at a time. The timeouts of a full tracker would fill the done queues, and a
+    // full done queue holds the late vote back until after the transfer, so the two would never meet.
+    task automatic late_vote_sweep(int first_offset, int last_offset, int late_socket);
+      int batch = 2 * BANKS;
+
+      park(TRACKERS, "park every entry");
+      if (model.quarantined() != TRACKERS)
+        error($sformatf("bench: %0d entries quarantined, expected all", model.quarantined()));
+
+      for (int first = 0; first < TRACKERS; first += batch) begin
+        for (int id = first; id < first + batch; id++)
+          send_random_vote(id % LINKS, id, late_socket, 1 + id / LINKS % 4);
+        next_cycle(12);
+
+        // Only the batch is free, so the intake must hand out all of it each time
+        for (int offset = first_offset; offset <= last_offset; offset++) begin
+          string where = "batch freed by late votes";
+          if (offset > first_offset)
+            where = $sformatf("batch after transfers at offset %0d", offset - 1);
+          take_spaced(batch, 1, where, PLAN_FIRST);
+          foreach (taken_queue[i])
+            if (taken_queue[i].id < first || taken_queue[i].id >= first + batch)
+              error($sformatf("late votes: the intake handed out ID %0d outside the batch from %0d", taken_queue[i].id, first));
+          late_votes(batch, offset, late_socket);
+        end
+        park(batch, $sformatf("batch after transfers at offset %0d", last_offset));
+        if (first % 128 == 128 - batch)
+          $display("[%0d] entries: late votes at offsets %0d to %0d done for IDs up to %0d", cycle, first_offset, last_offset,
+                   first + batch - 1);
+      end
+    endtask
+
+    task automatic test_entries();
+      boot(8'h24, 0, 1);
+
+      // Use a period of 32, because a timeout completion reaches the port about 12 cycles after its tick
+      // and a tick lost at allocation must still bring it below 3P.
+      $display("[%0d] entries: every entry times out", cycle);
+      early_timeouts(32, 4, 8);
+
+      $display("[%0d] entries: late final votes against the transfer of the timeout completion", cycle);
+      axi_write(REG_TIMEOUT, 32'd4);
+      late_vote_sweep(-1, 5, 5);
+
+      $display("[%0d] entries: RELEASE frees every parked entry", cycle);
+      axi_write(REG_TIMEOUT, 32'd0);
+      axi_write(REG_CONTROL, 32'h2);
+      next_cycle(4);
+      take_spaced(TRACKERS, 1, "after RELEASE");
+      vote_all_open();
+      settle("entries", 3000);
+      check_counters("entries");
+    endtask
+
     task automatic run_test();
       case (test_name)
         "workload": test_workload();
@@ -2423,6 +2614,7 @@ module gaultheria_src_tb;
         "axi": test_axi();
         "race": test_race();
         "review": test_review();
+        "entries": test_entries();
         default: error({"unknown test ", test_name});
       endcase
     endtask
@@ -2484,7 +2676,7 @@ module gaultheria_src_tb;
     sample_outputs();
 
     // clear the bench state
-    model = new(64);
+    model = new(VB_DEPTH);
     cycle = -1;
     cfg_cycle = -1;
     bench_errors = 0;

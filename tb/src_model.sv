@@ -57,6 +57,8 @@ class src_model;
   logic [5:0] agent[TRACKERS];
   logic [7:0] mask[TRACKERS];
   longint alloc_count[TRACKERS];
+  longint period_floor[TRACKERS];
+  longint timeout_elapsed[TRACKERS];
   record_t record[TRACKERS];
   longint done_cycle[TRACKERS];
   longint done_count[TRACKERS];
@@ -99,6 +101,7 @@ class src_model;
 
   // counted cycles and test controls
   longint count;
+  bit stalled_before;
   bit uncontended;
   bit expect_no_timeout;
   bit strict_timeouts;
@@ -147,6 +150,7 @@ class src_model;
       lag_state[i] = '0;
     end
     wb_pending.delete();
+    stalled_before = 0;
     active_mask = 8'h00;
     intake_open = 0;
     requests = 0;
@@ -217,9 +221,13 @@ class src_model;
     return n;
   endfunction
 
-  // The active mask follows the register whenever nothing holds it back
+  function bit all_free();
+    return free_total == TRACKERS;
+  endfunction
+
+  // The active mask follows the register once every entry is free
   function void sync_mask();
-    if (active_mask != mask_reg && in_flight() == 0)
+    if (active_mask != mask_reg && all_free())
       active_mask = mask_reg;
   endfunction
 
@@ -252,6 +260,7 @@ class src_model;
           timeout_reg[7:0] = data[7:0];
         if (strobe[1])
           timeout_reg[15:8] = data[15:8];
+        lower_floors();
       end
       12'h00c: begin
         if (strobe[0]) begin
@@ -261,6 +270,20 @@ class src_model;
       end
       default: ;
     endcase
+  endfunction
+
+  // Ticks of the shortest nonzero period since allocation bound each entry's earliest timeout
+  function void lower_floors();
+    if (timeout_reg == 16'h0000)
+      return;
+    for (int i = 0; i < TRACKERS; i++)
+      if (state[i] != FREE && (period_floor[i] == 0 || longint'(timeout_reg) < period_floor[i]))
+        period_floor[i] = longint'(timeout_reg);
+  endfunction
+
+  // Counted cycles from the one after allocation up to and including cycle c
+  function longint elapsed_since(int id);
+    return count + (stalled_before ? 0 : 1) - alloc_count[id];
   endfunction
 
   function void release_all();
@@ -278,7 +301,7 @@ class src_model;
   function void request(longint c, int id, logic [45:0] line, logic [3:0] request_opcode, logic [5:0] request_agent);
     if (!intake_open)
       fail(c, $sformatf("request took ID %0d while the intake is closed", id));
-    if (in_flight() == 0 && mask_reg != active_mask) begin
+    if (all_free() && mask_reg != active_mask) begin
       if (c <= mask_write_cycle + 5 && active_mask != 8'h00)
         fail(c, "bench: request offered in the peer-mask write window while idle");
       active_mask = mask_reg;
@@ -298,7 +321,9 @@ class src_model;
     opcode[id] = request_opcode;
     agent[id] = request_agent;
     mask[id] = active_mask;
-    alloc_count[id] = count;
+    alloc_count[id] = count + (stalled_before ? 0 : 1);
+    period_floor[id] = longint'(timeout_reg);
+    timeout_elapsed[id] = -1;
     record[id] = '0;
     done_cycle[id] = -1;
     votes[id].delete();
@@ -367,7 +392,7 @@ class src_model;
     votes[id].push_back(entry);
     if (record[id].mask == mask[id]) begin
       done_cycle[id] = c;
-      done_count[id] = count;
+      done_count[id] = count + (stalled_before ? 0 : 1);
       if (state[id] == QUARANTINED)
         set_state(id, FREE);
     end
@@ -421,6 +446,16 @@ class src_model;
     return 0;
   endfunction
 
+  function logic [2:0] state_of_rank(logic [2:0] rank);
+    case (rank)
+      3'd0: return STATE_I;
+      3'd1: return STATE_S;
+      3'd2: return STATE_F;
+      3'd3: return STATE_E;
+      default: return STATE_M;
+    endcase
+  endfunction
+
   function logic [2:0] granted(logic [3:0] request_opcode, record_t r);
     case (request_opcode[1:0])
       2'd0: return (r.rank == 3'd0) ? STATE_E : STATE_F;
@@ -430,8 +465,11 @@ class src_model;
     endcase
   endfunction
 
-  function bit fields_match(int id, record_t r, logic [2:0] s, logic [2:0] owner, logic owner_valid, logic dirty);
+  function bit fields_match(int id, record_t r, logic [2:0] s, logic [2:0] peer_state, logic [2:0] owner, logic owner_valid,
+                            logic dirty);
     if (s != granted(opcode[id], r))
+      return 0;
+    if (peer_state != state_of_rank(r.rank))
       return 0;
     if (owner_valid != r.owner_valid)
       return 0;
@@ -441,12 +479,12 @@ class src_model;
   endfunction
 
   function string describe(int id, record_t r);
-    return $sformatf("ID %0d opcode %0h mask %02h votes %02h rank %0d dirty %0d owner %0d/%0d claimers %0d",
-                     id, opcode[id], mask[id], r.mask, r.rank, r.dirty, r.owner_valid, r.owner, r.claimers);
+    return $sformatf("ID %0d opcode %0h mask %02h votes %02h peer state %0d dirty %0d owner %0d/%0d claimers %0d",
+                     id, opcode[id], mask[id], r.mask, state_of_rank(r.rank), r.dirty, r.owner_valid, r.owner, r.claimers);
   endfunction
 
   // Completion first shown in cycle c; returns the latency from the final vote
-  function int completion_shown(longint c, int id, logic [2:0] s, logic [2:0] owner, logic owner_valid,
+  function int completion_shown(longint c, int id, logic [2:0] s, logic [2:0] peer_state, logic [2:0] owner, logic owner_valid,
                                 logic dirty, logic race, logic timeout, logic [3:0] shown_opcode, logic [5:0] shown_agent);
     int latency = -1;
     bit expected_race;
@@ -475,13 +513,13 @@ class src_model;
         if (latency > max_latency && uncontended)
           max_latency = latency;
       end
-      if (!fields_match(id, record[id], s, owner, owner_valid, dirty))
-        fail(c, $sformatf("completion for ID %0d shows state %0d owner %0d/%0d dirty %0d, expected state %0d for %s",
-                          id, s, owner_valid, owner, dirty, granted(opcode[id], record[id]), describe(id, record[id])));
+      if (!fields_match(id, record[id], s, peer_state, owner, owner_valid, dirty))
+        fail(c, $sformatf("completion for ID %0d shows state %0d peer state %0d owner %0d/%0d dirty %0d, expected state %0d for %s",
+                          id, s, peer_state, owner_valid, owner, dirty, granted(opcode[id], record[id]), describe(id, record[id])));
       shown_conflict_lo[id] = record[id].claimers >= 2;
       shown_conflict_hi[id] = record[id].claimers >= 2;
     end else
-      check_timeout(c, id, s, owner, owner_valid, dirty);
+      check_timeout(c, id, s, peer_state, owner, owner_valid, dirty);
 
     shown_timeout[id] = timeout;
     set_state(id, SHOWN);
@@ -489,8 +527,10 @@ class src_model;
   endfunction
 
   // A timeout needs 3P counted cycles, and a record complete more than one tick earlier rules it out
-  function void check_timeout(longint c, int id, logic [2:0] s, logic [2:0] owner, logic owner_valid, logic dirty);
-    longint period = longint'(timeout_reg);
+  function void check_timeout(longint c, int id, logic [2:0] s, logic [2:0] peer_state, logic [2:0] owner, logic owner_valid,
+                             logic dirty);
+    longint period = period_floor[id];
+    longint elapsed = elapsed_since(id);
     record_t r = '0;
     bit matched = 0;
     bit any_lo = 1;
@@ -501,12 +541,13 @@ class src_model;
     if (expect_no_timeout)
       fail(c, $sformatf("timeout completion for ID %0d where the collector's own back-pressure must not age it", id));
     if (period == 0) begin
-      fail(c, $sformatf("timeout completion for ID %0d with timeouts off", id));
+      fail(c, $sformatf("timeout completion for ID %0d with timeouts off since its allocation", id));
       period = 1;
     end
-    if (count - alloc_count[id] < 3 * period - 1)
-      fail(c, $sformatf("timeout completion for ID %0d after %0d counted cycles, at most, with a period of %0d",
-                        id, count - alloc_count[id], period));
+    timeout_elapsed[id] = elapsed;
+    if (elapsed < 3 * period)
+      fail(c, $sformatf("timeout completion for ID %0d after %0d counted cycles at most, before 3 periods of %0d",
+                        id, elapsed, period));
     if (done_cycle[id] >= 0 && done_cycle[id] < c && done_count[id] - alloc_count[id] < 2 * period - 12)
       fail(c, $sformatf("timeout completion for ID %0d whose record was complete after %0d counted cycles",
                         id, done_count[id] - alloc_count[id]));
@@ -518,7 +559,7 @@ class src_model;
         n++;
       end
       while (more) begin
-        if (fields_match(id, r, s, owner, owner_valid, dirty)) begin
+        if (fields_match(id, r, s, peer_state, owner, owner_valid, dirty)) begin
           matched = 1;
           any_lo &= (r.claimers >= 2);
           any_hi |= (r.claimers >= 2);
@@ -548,7 +589,7 @@ class src_model;
                   taken[votes[id][k].link]--;
                   r = merge(r, votes[id][k].socket, votes[id][k].state, votes[id][k].dirty, votes[id][k].fwd);
                 end
-              if (fields_match(id, r, s, owner, owner_valid, dirty)) begin
+              if (fields_match(id, r, s, peer_state, owner, owner_valid, dirty)) begin
                 matched = 1;
                 any_lo &= (r.claimers >= 2);
                 any_hi |= (r.claimers >= 2);
@@ -556,8 +597,8 @@ class src_model;
             end
     end
     if (!matched)
-      fail(c, $sformatf("timeout completion for ID %0d shows state %0d owner %0d/%0d dirty %0d, matching no set of its votes (%s)",
-                        id, s, owner_valid, owner, dirty, describe(id, record[id])));
+      fail(c, $sformatf("timeout completion for ID %0d shows state %0d peer state %0d owner %0d/%0d dirty %0d, matching no set of its votes (%s)",
+                        id, s, peer_state, owner_valid, owner, dirty, describe(id, record[id])));
     shown_conflict_lo[id] = matched && any_lo;
     shown_conflict_hi[id] = any_hi;
   endfunction
@@ -585,10 +626,11 @@ class src_model;
       set_state(id, QUARANTINED);
   endfunction
 
-  // Count the cycles that the age tick may count
+  // A stall pauses the age tick in the cycle after it
   function void end_cycle(bit stalled);
-    if (!stalled)
+    if (!stalled_before)
       count++;
+    stalled_before = stalled;
     sync_mask();
   endfunction
 
