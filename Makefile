@@ -38,7 +38,9 @@ four-state-bad:
 	mkdir -p build/four_state_bad/src
 	cp -r rtl build/four_state_bad/src/
 	patch -d build/four_state_bad/src -p1 < tests/cases/four_state_lost_reset.patch
-	tests/four_state/run.sh build/four_state_bad build/four_state_bad/src
+	@if tests/four_state/run.sh build/four_state_bad build/four_state_bad/src; then \
+	  echo "four-state-bad: the check passed a lost reset"; exit 1; fi
+	@echo "four-state-bad: the check failed the lost reset as expected"
 
 # scan shift through every chain of the placed database, and the same
 # against a chain file with one flop moved
@@ -51,4 +53,6 @@ scan-shift:
 scan-shift-bad:
 	mkdir -p build/scan_shift_bad
 	awk -f tests/cases/scan_chain_moved.awk $(SCAN_CHAINS) > build/scan_shift_bad/scan_chains.txt
-	tests/scan_shift/run.sh $(SCAN_DATABASE) build/scan_shift_bad/scan_chains.txt build/scan_shift_bad
+	@if tests/scan_shift/run.sh $(SCAN_DATABASE) build/scan_shift_bad/scan_chains.txt build/scan_shift_bad; then \
+	  echo "scan-shift-bad: the check passed a moved flop"; exit 1; fi
+	@echo "scan-shift-bad: the check failed the moved flop as expected"
