@@ -39,7 +39,7 @@ runs are named by their plusargs (``test=NAME``) in ``design.json``.
      - serious
      - A victim-buffer entry's clock gate opens only on allocate or retire, so during reset its flops are never clocked and a valid bit that powered up at 1 stays 1.
      - Every clock gate's enable is ORed with its domain's reset.
-     - four-state reset simulation with no unknown control output; ``signoff`` gate-level simulation from random starts
+     - ``make four-state``: Icarus run from both resets with no unknown control output after reset; ``signoff`` gate-level simulation from random starts (not run yet)
    * - R6
      - serious
      - With ``cpl_ready`` low past the timeout, complete entries time out and get a second completion, and entries whose final votes wait in a link FIFO complete with a partial record.
@@ -69,7 +69,7 @@ runs are named by their plusargs (``test=NAME``) in ``design.json``.
      - moderate
      - Half of the victim buffer lands east of the keep-out and its compare spans 120 um.
      - The address table moves to the south edge east of the keep-out; the west side below the banks holds the victim buffer and the intake.
-     - placement picture and the compare path's slack in the placement run record
+     - placement picture and the floorplan check's macro arrangement item (placement 04); the compare path met with the rest of the design after placement, and its own slack is not recorded yet
 
 Three points came up without a failing case and are now stated in the
 specification: the first-vote flag clears on the edge that writes the first
