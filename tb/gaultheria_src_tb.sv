@@ -1197,7 +1197,7 @@ module gaultheria_src_tb;
       expect_register(REG_STATUS, model.status_value(), 32'h0000_ff03, {where, ": STATUS"});
     endtask
 
-    // Traffic helpers
+    // traffic tasks
     function automatic bit traffic_quiet(bit allow_open);
       if (request_queue.size() > 0 || req_valid || writeback_queue.size() > 0 || wb_valid)
         return 0;
@@ -1312,7 +1312,7 @@ module gaultheria_src_tb;
       end
     endtask
 
-    // Test helpers
+    // test tasks
     function automatic int free_id();
       for (int i = TRACKERS - 1; i >= 0; i--)
         if (model.is_free(i) && !(sampled_req_ready && int'(sampled_req_id) == i))
