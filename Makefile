@@ -46,7 +46,7 @@ four-state-bad:
 # against a chain file with one flop moved
 SCAN_DATABASE ?= build/flow/results/asap7/$(TOP)/base/3_place.odb
 SCAN_CHAINS ?= build/flow/results/asap7/$(TOP)/base/scan_chains.txt
-.PHONY: scan-shift scan-shift-bad
+.PHONY: scan-shift scan-shift-bad scan-order-bad
 scan-shift:
 	tests/scan_shift/run.sh $(SCAN_DATABASE) $(SCAN_CHAINS) build/scan_shift
 
@@ -56,3 +56,10 @@ scan-shift-bad:
 	@if tests/scan_shift/run.sh $(SCAN_DATABASE) build/scan_shift_bad/scan_chains.txt build/scan_shift_bad; then \
 	  echo "scan-shift-bad: the check passed a moved flop"; exit 1; fi
 	@echo "scan-shift-bad: the check failed the moved flop as expected"
+
+scan-order-bad:
+	mkdir -p build/scan_order_bad
+	awk -f tests/cases/scan_chain_swapped.awk $(SCAN_CHAINS) > build/scan_order_bad/scan_chains.txt
+	@if tests/scan_shift/run.sh $(SCAN_DATABASE) build/scan_order_bad/scan_chains.txt build/scan_order_bad; then \
+	  echo "scan-order-bad: the check passed two swapped flops"; exit 1; fi
+	@echo "scan-order-bad: the check failed the swapped flops as expected"

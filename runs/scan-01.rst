@@ -30,7 +30,20 @@ of the chain file. Both chains then fail and the target passes::
     scan-shift: FAIL, 2 of 8 chains broken
     scan-shift-bad: the check failed the moved flop as expected
 
-The simulation checks each chain's continuity and length. It does not check
-the order of the flops inside a chain against the chain file, which only a
-trace of the netlist's scan connections would show. The routed netlist has
-not been simulated yet.
+The simulation checks each chain's continuity and length. Ahead of it, a
+trace of the database walks every chain from ``scan_in`` through its scan
+inputs, lockup latches and buffers to ``scan_out``, and compares the order
+with the chain file, which revision B will reuse::
+
+    scan-trace: chain 0 matches the chain file, 1092 elements to scan_out[0]
+    ...
+    scan-trace: PASS, every chain matches the chain file
+
+``make scan-order-bad`` swaps the flops at positions 10 and 11 of chain 3 in
+a copy of the chain file. The simulation alone cannot see that, and the
+trace fails it::
+
+    scan-trace: FAIL, 1 chains differ from the chain file
+    scan-order-bad: the check failed the swapped flops as expected
+
+The routed netlist has not been simulated yet.

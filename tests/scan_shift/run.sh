@@ -10,6 +10,15 @@ out=$3
 mkdir -p "$out"
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
 
+# trace the chains in the database against the chain file
+echo "scan-shift: tracing the chains of $database"
+SCAN_DATABASE=$database SCAN_CHAINS=$chains openroad -no_init -exit "$here/trace_chains.tcl" > "$out/trace.log" 2>&1 || true
+grep '^scan-trace' "$out/trace.log" || true
+if ! grep -q "scan-trace: PASS" "$out/trace.log"; then
+  echo "scan-shift: FAIL, the netlist's chains differ from the chain file"
+  exit 1
+fi
+
 # write the netlist
 echo "scan-shift: writing the netlist of $database"
 printf 'read_db %s\nwrite_verilog %s/netlist.v\nexit\n' "$database" "$(realpath "$out")" > "$out/write.tcl"

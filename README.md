@@ -61,12 +61,13 @@ The project needs these tools, as installed on the build machine:
 | `make place` | the flow through detailed placement |
 | `make check-floorplan` | the floorplan and scan targets on the placed database |
 | `make early` | `signoff --early` on the placed database |
-| `make scan-shift` | shifts through every scan chain of the placed netlist |
+| `make scan-shift` | traces every scan chain against the chain file and shifts through it |
 | `make model` | the Murphi protocol models (outside CI) |
 
 Each own check has a target that runs it on a deliberately broken input and
 passes only when the check fails there: `make four-state-bad`,
-`make check-floorplan-bad` and `make scan-shift-bad`.
+`make check-floorplan-bad`, `make scan-shift-bad` (a flop moved between
+chains) and `make scan-order-bad` (two flops swapped in a chain).
 
 `make ci` runs the function checks (lock, design, bench, coverage and
 mutants), the four-state simulation, the flow through global placement with
