@@ -231,10 +231,27 @@ AXI4-Lite inputs and outputs         2,500 - 1,000 - 35 = 1,465
 Size
 ----
 
-The victim-buffer depth ``VB_DEPTH`` is the sizing parameter: 64 as
-planned, and 48 to 80 after trial synthesis. Throughput does not depend on
-it. The tracker state of 512 entries and the victim buffer of ``VB_DEPTH``
-x 50 bits with its comparators are the largest parts.
+The victim-buffer depth ``VB_DEPTH`` is the sizing parameter, 48 to 80
+entries. Throughput does not depend on it. The first synthesis, at 64
+entries, gave 64,238 cells and 9,644 flops, about twice the 30,000 cells
+that the plan estimated, with the eight vote banks as two thirds of the
+cells (the table gives each unit synthesized alone). Each victim-buffer
+entry costs about 127 cells, so no depth in the
+accepted range brings the block near 50,000 placed cells, and the depth is
+set to the smallest accepted value, 48. At that depth the netlist holds
+57,924 cells and 8,733 flops, and about 7,800 um2 of cells once the flops
+are scan flops.
+
+============================ ======================
+Part                          Cells at 64 entries
+============================ ======================
+vote banks (8)                36,047
+victim buffer                 8,152
+resolver                      3,817
+link receivers (4)            3,180
+control, AXI, intake, table   2,039
+vote steering                 749
+============================ ======================
 
 Floorplan
 ---------
@@ -262,7 +279,12 @@ The layout follows the data flow from north to south.
 
 Signals route on M1 to M7. The starting utilization counts the synthesized
 cells with scan flops and the macros over the core area less the keep-out
-(design review R10).
+(design review R10). About 8,000 um2 of cells and 2,996 um2 of macros at 50%
+need 22,040 um2 of core besides the 361 um2 keep-out. With a 1.08 um core
+margin on every side and the die 1.8 times as wide as tall, rounded up to
+whole rows (0.27 um) and sites (0.054 um), revision A is 204.120 x 113.400
+um, with a core of 3,740 sites by 412 rows and a starting utilization of
+49.8%. The keep-out is centred at x = 81.648 um, y = 56.700 um.
 
 Power grid
 ----------
