@@ -33,9 +33,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Outline of revision A. BLOCK_WIDTH is the only width that changes between
 # revisions. Pins and the keep-out are placed from BLOCK_WIDTH_A in both.
-export BLOCK_WIDTH_A = 211.896
+export BLOCK_WIDTH_A = 204.120
 export BLOCK_WIDTH ?= $(BLOCK_WIDTH_A)
-export BLOCK_HEIGHT = 117.720
+export BLOCK_HEIGHT = 113.400
 export CORE_MARGIN_UM = 1.080
 export DIE_AREA = 0 0 $(BLOCK_WIDTH) $(BLOCK_HEIGHT)
 export CORE_AREA = $(CORE_MARGIN_UM) $(CORE_MARGIN_UM) $(shell awk 'BEGIN { printf "%.3f %.3f", $(BLOCK_WIDTH) - $(CORE_MARGIN_UM), $(BLOCK_HEIGHT) - $(CORE_MARGIN_UM) }')
