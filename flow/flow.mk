@@ -1,7 +1,7 @@
 # Gaultheria-SRC flow targets
 
 FLOW_HOME ?= /opt/orfs/flow
-FLOW_THREADS := 6
+FLOW_THREADS := 8
 FLOW_WORK := $(CURDIR)/build/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/$(TOP)/base
 FLOW_STAMPS := $(FLOW_WORK)/stamps
@@ -14,15 +14,23 @@ ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
   NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
+# The stages from the clock tree on read layout.mk, which includes config.mk.
+ORFS_LAYOUT = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/layout.mk
+
 # stage inputs
 # The SDC reaches ORFS through 1_synth.sdc, which is written again from it
 # ahead of the floorplan, so that a constraint change doesn't repeat Yosys.
+# Synthesis follows the files that design.json lists, in their order, and
+# not the rest of design.json, so that a bench edit doesn't repeat it.
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SYNTH_INPUTS := design.json $(RTL_FILES) flow/config.mk
+SYNTH_INPUTS := $(RTL_FILES) flow/config.mk
 CONSTRAINT_INPUTS := constraints/$(TOP).sdc
 FLOORPLAN_INPUTS := flow/config.mk flow/pins.tcl flow/floorplan.tcl flow/macros.tcl flow/pdn.tcl
 PLACE_INPUTS := flow/config.mk flow/scan_stitch.tcl flow/connect_supply.tcl
-FLOW_STAGES := synth constraints floorplan place
+CTS_INPUTS := flow/config.mk flow/layout.mk flow/pre_cts.tcl flow/post_cts.tcl constraints/$(TOP).sdc
+ROUTE_INPUTS := flow/config.mk flow/layout.mk
+FINISH_INPUTS := flow/config.mk flow/layout.mk flow/final_rc.tcl
+FLOW_STAGES := synth constraints floorplan place cts route finish
 
 # Rewrite a stage's stamp only when the hash of its inputs changes, so that
 # stages follow content, not dates. A fresh checkout has no stamps and
@@ -36,6 +44,9 @@ flow-hashes:
 	    constraints) inputs="$(CONSTRAINT_INPUTS)" ;; \
 	    floorplan) inputs="$(FLOORPLAN_INPUTS)" ;; \
 	    place) inputs="$(PLACE_INPUTS)" ;; \
+	    cts) inputs="$(CTS_INPUTS)" ;; \
+	    route) inputs="$(ROUTE_INPUTS)" ;; \
+	    finish) inputs="$(FINISH_INPUTS)" ;; \
 	  esac; \
 	  { sha256sum $$inputs && echo "$(FLOW_DONT_USE)"; } > $(FLOW_STAMPS)/$$stage.new || exit 1; \
 	  cmp -s $(FLOW_STAMPS)/$$stage.new $(FLOW_STAMPS)/$$stage.sha \
@@ -64,10 +75,36 @@ $(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_STAMPS)
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-.PHONY: synth floorplan place place-gp check-floorplan check-floorplan-bad early place-picture place-timing
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_STAMPS)/cts.sha
+	$(ORFS_LAYOUT) do-4_1_cts do-4_cts
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/route.sha
+	$(ORFS_LAYOUT) do-5_1_grt
+
+# Detailed routing starts only when global routing left setup within
+# ROUTE_WNS_FLOOR (ps) of met. Global routing itself stops on overflow.
+ROUTE_WNS_FLOOR ?= 30
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	scripts/route_gate.py $(FLOW_WORK)/logs/asap7/$(TOP)/base/5_1_grt.json $(ROUTE_WNS_FLOOR)
+	$(ORFS_LAYOUT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/finish.sha
+	$(ORFS_LAYOUT) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
+	$(ORFS_LAYOUT) do-gds
+
+.PHONY: synth floorplan place place-gp check-floorplan check-floorplan-bad check-floorplan-bad-placed early early-gp
+.PHONY: place-picture place-timing
+.PHONY: cts grt route final gds
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 place: $(FLOW_RESULTS)/3_place.odb
+cts: $(FLOW_RESULTS)/4_cts.odb
+grt: $(FLOW_RESULTS)/5_1_grt.odb
+route: $(FLOW_RESULTS)/5_route.odb
+final: $(FLOW_RESULTS)/6_final.odb
+gds: $(FLOW_RESULTS)/6_final.gds
 
 # CI stops at global placement and checks that database.
 place-gp: $(FLOW_RESULTS)/3_3_place_gp.odb
@@ -78,24 +115,43 @@ check-floorplan: $(FLOW_RESULTS)/3_place.odb
 	CHECK_ODB=$(FLOW_RESULTS)/3_place.odb $(ORFS) run \
 	  RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
 
-# Break a copy of the placed database on purpose and expect the check to
-# fail on every item that the case breaks.
-check-floorplan-bad: $(FLOW_RESULTS)/3_place.odb
+# Break a copy of a placed database on purpose and expect the check to fail
+# on every item that the case breaks. CI breaks the database after global
+# placement, so that it never builds detailed placement. Cells are not yet
+# legalized there and may overlap the keep-out, so the check can't judge a
+# movable cell inside it, and that item is expected only on the database
+# after detailed placement (check-floorplan-bad-placed).
+BAD_STAGE_global := keep-out: empty
+BAD_STAGE_placed :=
+define check_broken
 	@mkdir -p $(FLOW_WORK)/bad
-	CHECK_ODB=$(FLOW_RESULTS)/3_place.odb BAD_ODB=$(FLOW_WORK)/bad/broken.odb $(ORFS) run \
+	CHECK_ODB=$(1) BAD_ODB=$(FLOW_WORK)/bad/broken.odb $(ORFS) run \
 	  RUN_SCRIPT=$(CURDIR)/tests/cases/broken_floorplan.tcl RUN_LOG_NAME_STEM=broken_floorplan
-	@if CHECK_ODB=$(FLOW_WORK)/bad/broken.odb $(ORFS) run \
+	@if CHECK_ODB=$(FLOW_WORK)/bad/broken.odb CHECK_STAGE=$(2) $(ORFS) run \
 	    RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_bad \
 	    > $(FLOW_WORK)/bad/check.log 2>&1; then \
 	  echo "check-floorplan-bad: the check passed a broken floorplan"; exit 1; fi
 	@grep '^FAIL' $(FLOW_WORK)/bad/check.log
 	@sed -n 's/^# expect: //p' tests/cases/broken_floorplan.tcl | while read -r item; do \
+	  if [ "$$item" = "$(BAD_STAGE_$(2))" ]; then \
+	    echo "check-floorplan-bad: $$item is not judged on this database"; continue; fi; \
 	  grep -qF "FAIL  $$item" $(FLOW_WORK)/bad/check.log \
 	    || { echo "check-floorplan-bad: $$item was not caught"; exit 1; }; done
 	@echo "check-floorplan-bad: the check failed the broken floorplan as expected"
+endef
+
+check-floorplan-bad: $(FLOW_RESULTS)/3_3_place_gp.odb
+	$(call check_broken,$(FLOW_RESULTS)/3_3_place_gp.odb,global)
+
+check-floorplan-bad-placed: $(FLOW_RESULTS)/3_place.odb
+	$(call check_broken,$(FLOW_RESULTS)/3_place.odb,placed)
 
 early: $(FLOW_RESULTS)/3_place.odb
 	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early
+
+# CI's early run, on the database after global placement.
+early-gp: $(FLOW_RESULTS)/3_3_place_gp.odb
+	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/signoff/early
 
 # Draw the placed layout for runs/, reduced to 32 colours to stay small.
 place-picture: $(FLOW_RESULTS)/3_place.odb
@@ -104,9 +160,53 @@ place-picture: $(FLOW_RESULTS)/3_place.odb
 	  QT_QPA_PLATFORM=offscreen openroad -gui -no_init scripts/layout_picture.tcl
 	convert $(FLOW_WORK)/picture/place.png -resize 700x -colors 32 PNG8:runs/place.png
 
+# Draw the routed layout with its signal nets for runs/.
+.PHONY: route-picture
+route-picture: $(FLOW_RESULTS)/6_final.odb
+	@mkdir -p $(FLOW_WORK)/picture
+	PICTURE_ODB=$(FLOW_RESULTS)/6_final.odb PICTURE_PNG=$(FLOW_WORK)/picture/route.png PICTURE_NETS=1 \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -no_init scripts/layout_picture.tcl
+	convert $(FLOW_WORK)/picture/route.png -resize 700x -colors 32 PNG8:runs/route.png
+
 # Report slow-corner timing after global and after detailed placement.
 place-timing: $(FLOW_RESULTS)/3_place.odb
 	TIMING_ODB=3_3_place_gp.odb TIMING_SDC=2_floorplan.sdc $(ORFS) run CORNERS= \
 	  RUN_SCRIPT=$(CURDIR)/scripts/place_timing.tcl RUN_LOG_NAME_STEM=place_timing_gp
 	TIMING_ODB=3_place.odb TIMING_SDC=3_place.sdc $(ORFS) run CORNERS= \
 	  RUN_SCRIPT=$(CURDIR)/scripts/place_timing.tcl RUN_LOG_NAME_STEM=place_timing_dp
+
+# floorplan and target check on the final database
+.PHONY: check-final signoff views
+check-final: $(FLOW_RESULTS)/6_final.odb
+	CHECK_ODB=$(FLOW_RESULTS)/6_final.odb CHECK_STAGE=final CHECK_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	  $(ORFS_LAYOUT) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_final
+
+# sign-off
+# The design is flat, so signoff's own timing is the flat timing. The
+# starting utilization is the one that place-gp checks. Simulations that
+# run on the final netlist are added to SIGNOFF_SIMULATIONS, as targets.
+SIGNOFF_SIMULATIONS ?=
+signoff: $(FLOW_RESULTS)/6_final.gds
+	@status=0; \
+	for target in place-gp check-final $(SIGNOFF_SIMULATIONS); do \
+	  echo "signoff: make $$target"; \
+	  $(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; status=1; }; \
+	done; \
+	echo "signoff: signoff run $(CONFIG)"; \
+	signoff run $(CONFIG) -j $(THREADS) --out build/signoff/full $(SIGNOFF_ARGS) || status=1; \
+	exit $$status
+
+# hand-off views of the final database
+VIEW_DIR := $(CURDIR)/build/views
+VIEW_ENV = VIEW_ODB=$(FLOW_RESULTS)/6_final.odb VIEW_DIR=$(VIEW_DIR) VIEW_SDC=$(CURDIR)/constraints/$(TOP).sdc \
+  VIEW_MODEL_SDC=$(VIEW_DIR)/$(TOP).model.sdc
+views: $(FLOW_RESULTS)/6_final.gds
+	@mkdir -p $(VIEW_DIR)
+	cp $(FLOW_RESULTS)/6_final.gds $(VIEW_DIR)/$(TOP).gds
+	cp $(FLOW_RESULTS)/6_final.v $(VIEW_DIR)/$(TOP).v
+	sed '/^set_driving_cell/d' constraints/$(TOP).sdc > $(VIEW_DIR)/$(TOP).model.sdc
+	for corner in layout slow fast; do \
+	  VIEW_CORNER=$$corner $(VIEW_ENV) $(ORFS_LAYOUT) run CORNERS= \
+	    RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
+	done
+	ls -l $(VIEW_DIR)

@@ -72,7 +72,10 @@ foreach pair {0 1 2 3} {
 
 # table RAMs
 # Two pairs along the south edge between the keep-out and the east 8%,
-# lifted 4.3 um so that the completion and AXI pins below can escape. Every
+# lifted 5.4 um so that the completion and AXI pins below can escape. The
+# bottom edge must lie on a multiple of 2.16 um (rows of 0.27 um, M4 tracks
+# of 0.048 um), or every M4 pin misses the routing grid (DRT-0418) and
+# detailed routing can't reach some of them (DRT-0255). Every
 # table RAM faces west, where its data go to the registers beside the
 # victim buffer and its writes come from the intake, with a 10.8 um channel
 # for its hold buffers in front of its pins. The gap between the pairs is
@@ -89,7 +92,7 @@ set table_room [expr {(0.92 * $width_a - $keepout_east - 2 * $pair_width) / 4}]
 set x [expr {$keepout_east + $table_room}]
 foreach pair {0 1} {
   place_pair [lindex $tables [expr {2 * $pair}]] [lindex $tables [expr {2 * $pair + 1}]] \
-    $x [expr {double([$core yMin]) / $dbu + 4.32}] $channel line
+    $x [expr {double([$core yMin]) / $dbu + 5.40}] $channel line
   set x [expr {$x + $pair_width + 2 * $table_room}]
 }
 

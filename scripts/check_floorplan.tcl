@@ -10,6 +10,10 @@ set failures 0
 # the placed database.
 set legalized [expr {!([info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) eq "global")}]
 
+# On the final database (CHECK_STAGE final) utilization is only reported,
+# since the band holds for the start, and the built clock tree is measured.
+set final [expr {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) eq "final"}]
+
 proc check {item passed detail} {
   global failures
   if {$passed} {
@@ -146,9 +150,14 @@ foreach inst [$block getInsts] {
 }
 set free_area [expr {[um [$core dx]] * [um [$core dy]] - 19.0 * 19.0}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $free_area}]
-check "utilization" [expr {$utilization >= 47.0 && $utilization <= 58.0}] \
-  [format "%.1f%% (cells %.0f um2, macros %.0f um2, core less keep-out %.0f um2), band 47%% to 58%%" \
-    $utilization $cell_area $macro_area $free_area]
+set utilization_detail [format "%.1f%% (cells %.0f um2, macros %.0f um2, core less keep-out %.0f um2)" \
+  $utilization $cell_area $macro_area $free_area]
+if {$final} {
+  puts [format "NOTE  %-28s %s" "utilization, final" $utilization_detail]
+} else {
+  check "utilization" [expr {$utilization >= 47.0 && $utilization <= 58.0}] \
+    "$utilization_detail, band 47% to 58%"
+}
 
 # pins
 set sides {}
@@ -601,6 +610,9 @@ check "scan: chains" [expr {![llength $chain_faults] && $spread <= 5.0}] \
 foreach lib $::env(LIB_FILES) {
   read_liberty $lib
 }
+if {$final} {
+  set ::clock_tree_built 1
+}
 sta::redirect_string_begin
 set status [catch {read_sdc $::env(SDC_FILE)} message]
 set sdc_output [string trim [sta::redirect_string_end]]
@@ -611,6 +623,23 @@ check_setup -verbose
 set setup_output [string trim [sta::redirect_string_end]]
 check "timing: check_setup" [expr {$setup_output eq ""}] \
   "[lrange [split $setup_output \n] 0 4]"
+
+# clock tree
+# Skew and insertion delay at the slow corner with the final parasitics.
+# The port registers' skew is judged by sign-off.
+if {$final} {
+  set status [catch {read_spef $::env(CHECK_SPEF)} message]
+  check "clock: parasitics" [expr {$status == 0}] "[file tail $::env(CHECK_SPEF)] $message"
+  foreach clock {core_clk cfg_clk} {
+    sta::redirect_string_begin
+    set status [catch {report_clock_latency -clock $clock} message]
+    set latency [sta::redirect_string_end]
+    set found [regexp {([\d.]+)\s+([\d.]+) latency\s+([\d.]+) skew} $latency -> earliest latest skew]
+    check "clock: $clock tree" [expr {$status == 0 && $found && $earliest > 0}] \
+      [expr {$found ? [format "insertion %.1f to %.1f ps, skew %.1f ps (rise)" $earliest $latest $skew] \
+        : "no latency report: $message"}]
+  }
+}
 
 if {$failures} {
   puts "Floorplan check: $failures items failed."

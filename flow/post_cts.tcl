@@ -1,0 +1,146 @@
+# Gaultheria-SRC clock tree repair
+
+set block [ord::get_db_block]
+
+# Return the leaf nets of the tree below a root net, following buffers only,
+# so that no register file lands behind a clock gate.
+proc tree_leaves {root} {
+  set leaves {}
+  set pending [list $root]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set has_registers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      } elseif {[string match *DFF* [[$inst getMaster] getName]] \
+          || [string match SDF* [[$inst getMaster] getName]]} {
+        set has_registers 1
+      }
+    }
+    if {$has_registers} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+# Return the centre of a box as {x y}.
+proc centre {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Return the centre of a net's driver, or nothing for a port.
+proc driver_point {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      return [centre [[$iterm getInst] getBBox]]
+    }
+  }
+  return {}
+}
+
+# Return the net that feeds the buffer driving a net.
+proc net_above {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      set input [[$iterm getInst] findITerm A]
+      if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+        return [$input getNet]
+      }
+    }
+  }
+  utl::error FLW 612 "No buffer drives [$net getName]."
+}
+
+# hang the register files on the register tree
+# Each register file gets a clock buffer of its own, fed two levels above
+# the nearest register leaf, so that it sees about the median insertion
+# delay of the registers. Its two clock pins (25 fF each) would slow the
+# leaf's own registers if they hung on the leaf itself.
+set dbu [$block getDbUnitsPerMicron]
+set buffer_master [[ord::get_db] findMaster $::env(REGFILE_CLOCK_BUFFER)]
+set leaves_of [dict create]
+set pins_of [dict create]
+foreach entry $::regfile_clock_pins {
+  lassign $entry inst_name pin root_name
+  dict lappend pins_of $inst_name [list $pin $root_name]
+}
+set count 0
+dict for {inst_name pins} $pins_of {
+  set root_name [lindex $pins 0 1]
+  if {![dict exists $leaves_of $root_name]} {
+    set points {}
+    foreach leaf [tree_leaves [$block findNet $root_name]] {
+      set point [driver_point $leaf]
+      if {[llength $point] == 2} {
+        lappend points [list $leaf {*}$point]
+      }
+    }
+    if {![llength $points]} {
+      utl::error FLW 611 "No register leaf found below $root_name."
+    }
+    dict set leaves_of $root_name $points
+  }
+
+  # find the nearest leaf and the net above it
+  set inst [$block findInst $inst_name]
+  lassign [centre [[$inst findITerm [lindex $pins 0 0]] getBBox]] x y
+  set best {}
+  set best_distance {}
+  foreach point [dict get $leaves_of $root_name] {
+    lassign $point leaf leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  set parent [net_above [net_above $best]]
+
+  # add the buffer in front of the pins
+  incr count
+  set buffer [odb::dbInst_create $block $buffer_master regfile_clkbuf_$count]
+  set net [odb::dbNet_create $block regfile_clknet_$count]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  foreach entry $pins {
+    [$inst findITerm [lindex $entry 0]] connect $net
+  }
+  set box [$inst getBBox]
+  set step [expr {round(1.5 * $dbu)}]
+  set buffer_x [expr {$x - [$box xMin] < [$box xMax] - $x ? $x - $step - [$buffer_master getWidth] : $x + $step}]
+  $buffer setLocation $buffer_x $y
+  $buffer setPlacementStatus PLACED
+  puts [format "%-44s on regfile_clkbuf_%d, fed from %s" $inst_name $count [$parent getName]]
+}
+global_connect
+
+# time with the built tree
+set ::clock_tree_built 1
+source $::env(TREE_SDC_FILE)
+estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+
+# repair setup and hold at both corners
+repair_timing_helper
+
+# legalize the repair buffers
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
