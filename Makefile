@@ -19,6 +19,9 @@ mutants:
 coverage:
 	signoff run $(CONFIG) --only coverage -j $(THREADS) --out build/signoff/coverage
 
+# own simulations that make signoff runs on the final netlist
+SIGNOFF_SIMULATIONS := four-state scan-shift-final
+
 # stage fragments
 -include model/model.mk
 -include flow/flow.mk
@@ -63,3 +66,8 @@ scan-order-bad:
 	@if tests/scan_shift/run.sh $(SCAN_DATABASE) build/scan_order_bad/scan_chains.txt build/scan_order_bad; then \
 	  echo "scan-order-bad: the check passed two swapped flops"; exit 1; fi
 	@echo "scan-order-bad: the check failed the swapped flops as expected"
+
+# the same shift on the routed database
+.PHONY: scan-shift-final
+scan-shift-final:
+	tests/scan_shift/run.sh build/flow/results/asap7/$(TOP)/base/6_final.odb $(SCAN_CHAINS) build/scan_shift_final

@@ -11,7 +11,7 @@ with eight 64x64 and four 128x64 register-file macros.
 
 ![Placed layout of revision A](runs/place.png)
 
-The picture shows placement 04 (211.9 x 117.7 um): the eight record RAMs in
+The picture shows placement 05 (204.1 x 113.4 um): the eight record RAMs in
 back-to-back pairs across the north, the 19 x 19 um keep-out at 40% of the
 width on the centerline, and the four address-table RAMs in the south-east.
 
@@ -24,19 +24,26 @@ width on the centerline, and the four address-table RAMs in the south-east.
 | final vote to completion | at most 8 cycles | 7 cycles | `runs/function-01.rst`, 36d793b |
 | RTL lines and branches covered | at least 90% | 100%, 100% | `runs/function-01.rst`, 36d793b |
 | mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | `runs/function-01.rst`, 36d793b |
-| `core_clk` setup at SS after placement | met at 1.25 ns | +94.8 ps, ideal clocks | `runs/place-04.rst`, RTL of fa9bbef |
-| starting utilization | 50% | 48.6% | `runs/place-04.rst`, RTL of fa9bbef |
-| outline | 1.8 : 1 | 211.896 x 117.720 um | `runs/synth-01.rst` |
-| SLVT share of cells | at most 35% | 11.0% after placement | `runs/place-04.rst` |
-| scan chains within 5% | 8 chains | 1,195 to 1,196 flops, 0.1% | `runs/place-04.rst` |
-| placed cells | about 50,000 | 61,139 at `VB_DEPTH` 64 | `runs/place-04.rst` |
-| hold at SS and FF, routed timing, IR drop, DRC, LVS | met | not run yet | |
+| `core_clk` setup at SS after placement | met at 1.25 ns | +103.4 ps, ideal clocks | `runs/place-05.rst`, 36d793b |
+| `core_clk` setup at SS after global route | met at 1.25 ns | +6.4 ps, previous outline | `runs/route-01.rst`, 28c97af |
+| hold at SS and FF after global route | met | +14.9 ps, previous outline | `runs/route-01.rst`, 28c97af |
+| starting utilization | 50% | 49.8% | `runs/place-05.rst`, 36d793b |
+| outline | 1.8 : 1 | 204.120 x 113.400 um | `runs/place-05.rst` |
+| keep-out | 15 x 15 um with 2 um halo at 40% of the width | placed, M1 to M7 blocked | `runs/place-05.rst` |
+| SLVT share of cells | at most 35% | 10.6% after placement | `runs/place-05.rst` |
+| scan chains within 5% | 8 chains | 1,091 to 1,092 flops, 0.1% | `runs/place-05.rst`, `runs/scan-01.rst` |
+| placed cells | about 50,000 | 58,304 after placement, 70,895 after hold repair | `runs/place-05.rst`, `runs/route-01.rst` |
+| routed timing, IR drop, DRC, LVS | met | not run yet | |
 
-The design is not signed off. Revision A has not yet been routed, and
-`signoff` has so far judged only the function checks and the early
-constraint checks (SIGNOFF PARTIAL). The synthesized netlist is about twice
-the size that the plan estimated, and the victim buffer is at the smallest
-accepted depth, 48 entries (see `runs/synth-01.rst`).
+The design is not signed off. Revision A has not yet been routed to the
+end: the first route stopped in detailed routing on register-file pins off
+the routing grid (fixed since, not yet rerun), and `signoff` has so far
+judged only the function checks and the early constraint checks, with
+SIGNOFF PARTIAL. RTL freeze is not declared. The netlist is about twice the
+size that the plan estimated, and the victim buffer is at the smallest
+accepted depth, 48 entries (see *Gaultheria-SRC specification*, section
+Size). Figures rest on the typical-only timing views of the register files,
+derated by 10%, so they are estimates.
 
 ## Tools
 
@@ -59,6 +66,7 @@ The project needs these tools, as installed on the build machine:
 | `make mutants`, `make coverage` | the mutant and coverage checks through `signoff` |
 | `make four-state` | Icarus run from both resets, no unknown control output |
 | `make place` | the flow through detailed placement |
+| `make gds`, `make signoff`, `make views` | the flow to GDS, the full sign-off run, the hand-off views (not yet run to the end) |
 | `make check-floorplan` | the floorplan and scan targets on the placed database |
 | `make early` | `signoff --early` on the placed database |
 | `make scan-shift` | traces every scan chain against the chain file and shifts through it |
