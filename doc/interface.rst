@@ -58,10 +58,28 @@ resolver, the victim buffer, the counters and the error bits. Every
 request in flight is lost and the configuration registers keep their
 values. Votes that arrive while the core logic is in reset are ignored.
 After the reset, each link receives its full credit count again, one
-credit per cycle (see `Response links`_). The intake stays closed until
+credit per cycle, after a fixed wait (see `Response links`_). The intake stays closed until
 software writes ``CONTROL.START``, because peers can still answer snoops
 from before the reset. Until then ``req_ready`` stays low, and every vote
 finds its entry free and is dropped and counted.
+
+Most registers act on core logic, so the AXI4-Lite port follows the core
+reset too. The core's ready outputs are the reference here, and
+``wb_ready``, which depends on reset alone, shows them. ``cfg_clk`` edges
+are ``core_clk`` edges, so each ``cfg_clk`` edge leaves ``wb_ready``
+either high or low:
+
+- ``axil_awready``, ``axil_wready`` and ``axil_arready`` are high after a
+  ``cfg_clk`` edge only if ``wb_ready`` is high after that same edge. They
+  can therefore rise on the edge at which ``wb_ready`` rises.
+- A write accepted on a ``cfg_clk`` edge after which ``wb_ready`` is low
+  is answered with ``SLVERR`` and has no effect on any register, the
+  configuration registers included. A write accepted on an edge after
+  which ``wb_ready`` is high takes effect before the core enters reset,
+  and the reset then clears what it did in the core.
+- A read is answered with ``SLVERR`` and returns 0 if ``wb_ready`` is low
+  after the edge that accepts the address or after the next ``cfg_clk``
+  edge, at which the data is sampled.
 
 A configuration reset alone returns the registers to their reset values
 and the AXI4-Lite port accepts nothing while it lasts. The core keeps
@@ -102,6 +120,15 @@ sends a vote only while it holds a credit, and spends one credit for it.
 After a core reset ends, the collector returns ``FIFO`` credits on each
 link, one per cycle, with ``rspN_credit`` high for one cycle each. From
 then on it returns one credit for each vote that leaves the link's FIFO.
+
+The link layer has its own reset synchronizer, so a sender can leave
+reset some cycles after the collector. The collector therefore waits 32
+``core_clk`` cycles after its logic leaves reset before it returns the
+first reset credit, so that ``rspN_credit`` first rises 35 or more cycles
+after ``core_rst_n`` rises at the port. Every link sender must be out of
+reset, with its counter cleared, within 32 cycles of ``core_rst_n``
+rising at the collector's port. A sender that comes out later can miss
+reset credits, and its link then runs with fewer credits or none.
 A vote sent without a credit is a protocol violation and its outcome is
 undefined.
 

@@ -81,6 +81,15 @@ registers load their reset values (design review R5). In ``test_mode`` the
 controller takes the reset straight from the port, so that a tester
 controls it.
 
+Two signals cross from the core's reset into other logic. The
+configuration unit lets its AXI4-Lite ready outputs rise only with the
+core's ready outputs, and answers ``SLVERR`` to an access that the core
+reset overtakes, because most registers act on core logic. Core control
+holds the link credits back for 32 cycles after the core leaves reset, so
+that a link sender whose own reset synchronizer releases later still
+counts every reset credit. Both rules are given in the interface
+specification (*Clocks and resets*, *Response links*).
+
 Units
 -----
 
@@ -106,8 +115,8 @@ victim buffer     ``VB_DEPTH`` entries of address, state and valid in flops,
 resolver          picks one done entry per cycle, reads its address, checks
                   it against the victim buffer, decides the granted state
                   and holds the completion until ``cpl_ready``
-core control      intake gate, active peer mask, age tick, error bits and
-                  counters in the core domain
+core control      intake gate, active peer mask, age tick, credit wait after
+                  reset, error bits and counters in the core domain
 configuration     the AXI4-Lite slave and the registers on ``cfg_clk``
 reset controllers one per domain
 ================= ==========================================================

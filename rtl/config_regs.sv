@@ -7,6 +7,7 @@ module config_regs
   input logic clk,
   input logic rst,
   input logic ready_ok,
+  input logic core_ready,
 
   input logic axil_awvalid,
   output logic axil_awready,
@@ -72,10 +73,13 @@ module config_regs
 
   logic write_ready;
   logic write_accept;
+  logic write_apply;
   logic [9:0] write_offset;
 
   logic read_accept;
   logic read_pending;
+  logic read_refused;
+  logic read_error;
   logic [9:0] read_offset;
   logic [31:0] read_value;
 
@@ -86,11 +90,16 @@ module config_regs
   assign write_accept = write_ready & axil_awvalid & axil_wvalid;
   assign write_offset = axil_awaddr[11:2];
 
+  // Most registers act on core logic, so the port takes nothing while the
+  // core is in reset. A write taken just as the core enters reset is
+  // dropped and answered with SLVERR, because the core would lose it.
+  assign write_apply = write_accept & core_ready;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       write_ready <= 1'b0;
     end else begin
-      write_ready <= ready_ok & axil_awvalid & axil_wvalid & ~write_accept & ~(axil_bvalid & ~axil_bready);
+      write_ready <= ready_ok & core_ready & axil_awvalid & axil_wvalid & ~write_accept & ~(axil_bvalid & ~axil_bready);
     end
   end
 
@@ -105,10 +114,10 @@ module config_regs
       peer_mask <= '0;
       timeout_period <= '0;
     end else begin
-      start_request <= write_accept && write_offset == OFFSET_CONTROL && axil_wstrb[0] && axil_wdata[0];
-      release_request <= write_accept && write_offset == OFFSET_CONTROL && axil_wstrb[0] && axil_wdata[1];
+      start_request <= write_apply && write_offset == OFFSET_CONTROL && axil_wstrb[0] && axil_wdata[0];
+      release_request <= write_apply && write_offset == OFFSET_CONTROL && axil_wstrb[0] && axil_wdata[1];
       error_clear <= '0;
-      if (write_accept && axil_wstrb[0]) begin
+      if (write_apply && axil_wstrb[0]) begin
         if (write_offset == OFFSET_ERROR) begin
           error_clear <= axil_wdata[7:0];
         end
@@ -119,7 +128,7 @@ module config_regs
           timeout_period[7:0] <= axil_wdata[7:0];
         end
       end
-      if (write_accept && axil_wstrb[1] && write_offset == OFFSET_TIMEOUT) begin
+      if (write_apply && axil_wstrb[1] && write_offset == OFFSET_TIMEOUT) begin
         timeout_period[15:8] <= axil_wdata[15:8];
       end
     end
@@ -133,7 +142,7 @@ module config_regs
     end else begin
       axil_bvalid <= ready_ok & (axil_bvalid & ~axil_bready | write_accept);
       if (write_accept) begin
-        axil_bresp <= mapped(write_offset) ? RESPONSE_OKAY : RESPONSE_SLVERR;
+        axil_bresp <= mapped(write_offset) && core_ready ? RESPONSE_OKAY : RESPONSE_SLVERR;
       end
     end
   end
@@ -146,7 +155,7 @@ module config_regs
       axil_arready <= 1'b0;
       read_pending <= 1'b0;
     end else begin
-      axil_arready <= ready_ok & axil_arvalid & ~read_accept & ~read_pending & ~(axil_rvalid & ~axil_rready);
+      axil_arready <= ready_ok & core_ready & axil_arvalid & ~read_accept & ~read_pending & ~(axil_rvalid & ~axil_rready);
       read_pending <= read_accept;
     end
   end
@@ -154,8 +163,12 @@ module config_regs
   always_ff @(posedge clk) begin
     if (read_accept) begin
       read_offset <= axil_araddr[11:2];
+      read_refused <= ~core_ready;
     end
   end
+
+  // A read that meets a core reset returns 0 with SLVERR.
+  assign read_error = read_refused | ~core_ready;
 
   // Counters and status come straight from the core flops, which is safe
   // because the core clock is synchronous to this one.
@@ -187,8 +200,8 @@ module config_regs
     end else begin
       axil_rvalid <= ready_ok & (axil_rvalid & ~axil_rready | read_pending);
       if (read_pending) begin
-        axil_rdata <= read_value;
-        axil_rresp <= mapped(read_offset) ? RESPONSE_OKAY : RESPONSE_SLVERR;
+        axil_rdata <= read_error ? '0 : read_value;
+        axil_rresp <= mapped(read_offset) && !read_error ? RESPONSE_OKAY : RESPONSE_SLVERR;
       end
     end
   end

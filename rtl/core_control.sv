@@ -4,6 +4,7 @@ module core_control
 (
   input logic clk,
   input logic rst,
+  input logic ready_ok,
 
   input logic start_request,
   input logic release_request,
@@ -16,6 +17,7 @@ module core_control
   output logic mask_pending,
   output logic release_pulse,
   output logic age_tick,
+  output logic credit_open,
 
   input logic [BANKS-1:0] bank_busy,
   input logic req_ready,
@@ -52,6 +54,7 @@ module core_control
   logic [7:0] error_set;
   logic [2:0] vote_drop_sum;
   logic [2:0] vote_drops;
+  logic [5:0] credit_wait;
 
   // latch START and pass RELEASE on
   always_ff @(posedge clk) begin
@@ -65,6 +68,19 @@ module core_control
       release_pulse <= release_request;
     end
   end
+
+  // Hold the reset credits back for 32 cycles after the logic leaves reset.
+  // A link sender comes out of its own reset up to that late and must
+  // still count every credit.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      credit_wait <= '0;
+    end else if (ready_ok && !credit_wait[5]) begin
+      credit_wait <= credit_wait + 6'd1;
+    end
+  end
+
+  assign credit_open = ready_ok & credit_wait[5];
 
   // Load the peer mask only once no tracker holds the old one. An
   // allocation reaches its bank one edge after the transfer, so the cycle

@@ -167,6 +167,7 @@ module gaultheria_src
   logic mask_pending;
   logic release_pulse;
   logic age_tick;
+  logic credit_open;
   logic [7:0] error_bits;
   logic [31:0] request_count;
   logic [31:0] complete_count;
@@ -214,7 +215,7 @@ module gaultheria_src
     link_receiver u_receiver (
       .clk(core_clk),
       .rst(rst),
-      .ready_ok(ready_ok),
+      .credit_open(credit_open),
       .rsp_valid(link_valid[link]),
       .rsp_id(link_id[link]),
       .rsp_socket(link_socket[link]),
@@ -381,6 +382,7 @@ module gaultheria_src
   core_control u_control (
     .clk(core_clk),
     .rst(rst),
+    .ready_ok(ready_ok),
     .start_request(start_request),
     .release_request(release_request),
     .peer_mask(peer_mask),
@@ -391,6 +393,7 @@ module gaultheria_src
     .mask_pending(mask_pending),
     .release_pulse(release_pulse),
     .age_tick(age_tick),
+    .credit_open(credit_open),
     .bank_busy(bank_busy),
     .req_ready(req_ready),
     .request_taken(request_taken),
@@ -420,6 +423,7 @@ module gaultheria_src
     .clk(cfg_clk),
     .rst(cfg_rst),
     .ready_ok(cfg_ready_ok),
+    .core_ready(ready_ok),
     .axil_awvalid(axil_awvalid),
     .axil_awready(axil_awready),
     .axil_awaddr(axil_awaddr),

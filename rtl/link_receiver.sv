@@ -4,7 +4,7 @@ module link_receiver
 (
   input logic clk,
   input logic rst,
-  input logic ready_ok,
+  input logic credit_open,
   input logic rsp_valid,
   input logic [8:0] rsp_id,
   input logic [2:0] rsp_socket,
@@ -84,13 +84,13 @@ module link_receiver
   end
 
   // Return the reset credits, then one per vote taken. Credits wait while
-  // ready_ok is low, so that none shows in the cycle before the logic
-  // enters reset or in the cycle after it leaves.
+  // credit_open is low, which it is from the cycle before the logic enters
+  // reset until 32 cycles after it leaves.
   always_ff @(posedge clk) begin
     if (rst) begin
       owed <= (POINTER_BITS + 1)'(FIFO_DEPTH);
       credit <= 1'b0;
-    end else if (!ready_ok) begin
+    end else if (!credit_open) begin
       owed <= owed + (POINTER_BITS + 1)'(pop);
       credit <= 1'b0;
     end else begin

@@ -455,7 +455,9 @@ module vote_bank
     // Advance the entry by its event of highest priority. Each event only
     // reaches entries in the states listed for it, which keeps this small:
     // allocation a free entry, retire a done or timed-out one, completion
-    // a waiting, timed-out or quarantined one, injection an expired one.
+    // a waiting, timed-out or quarantined one. The timeout candidate is a
+    // cycle old, and the entry can have completed since, so an injection
+    // acts only on an entry that is still expired.
     always_comb begin
       if (alloc_hit[entry]) begin
         state_next = ENTRY_ACTIVE;
@@ -475,7 +477,7 @@ module vote_bank
         end
       end else if (merge_hit[entry] && state == ENTRY_TIMEOUT_ISSUED) begin
         state_next = ENTRY_TIMED_OUT;
-      end else if (inject_hit[entry]) begin
+      end else if (inject_hit[entry] && state == ENTRY_EXPIRED) begin
         state_next = ENTRY_TIMEOUT_ISSUED;
       end else if (age_tick && age == 2'd3 && state == ENTRY_ACTIVE) begin
         state_next = ENTRY_EXPIRED;
