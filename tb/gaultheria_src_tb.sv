@@ -12,6 +12,15 @@ module gaultheria_src_tb;
   localparam int POOL = 4;
   localparam int ERROR_LIMIT = 10;
 
+  // First reset credit, in cycles after core_rst_n rises: two or three synchronizer edges, one edge into the logic
+  // and the 32-cycle wait
+  localparam int CREDIT_FIRST = 35;
+  localparam int CREDIT_LAST = 36;
+  localparam int SENDER_LATEST = 32;
+
+  // first transfer offset of the late-vote sweep, in cycles from the late vote
+  localparam int LATE_FIRST = -1;
+
   localparam logic [1:0] PLAN_NONE = 2'd0;
   localparam logic [1:0] PLAN_POOL = 2'd1;
   localparam logic [1:0] PLAN_RANDOM = 2'd2;
@@ -79,6 +88,16 @@ module gaultheria_src_tb;
     logic [1:0] order;
     logic [2:0] skew;
   } axi_command_t;
+
+  typedef struct packed {
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [3:0] strobe;
+    longint accepted;
+    logic judged;
+    logic ready_after_accept;
+    logic ready_after_sample;
+  } axi_access_t;
 
   // run options
   string test_name;
@@ -266,8 +285,15 @@ module gaultheria_src_tb;
   int pool_next;
   int pending_votes [TRACKERS][8];
   int link_percent;
-  bit sender_reset;
+  bit senders_held;
+  bit delays_preset;
+  int sender_delay [LINKS];
+  longint sender_release_at [LINKS];
   int reset_credits [LINKS];
+  longint first_credit_at [LINKS];
+  longint sent_since_release [LINKS];
+  longint votes_sent [LINKS];
+  longint credit_starved [LINKS];
   bit hidden_vote [LINKS];
 
   // request source
@@ -309,6 +335,13 @@ module gaultheria_src_tb;
   longint seen_taken [TRACKERS];
   bit seen_race [TRACKERS];
   bit seen_timeout [TRACKERS];
+  logic [31:0] seen_bundle [TRACKERS];
+
+  // tallies of the sweeps
+  int late_vote_count [8];
+  int trial_writes [2];
+  int trial_reads [2];
+  longint return_lag [2];
 
   // reset bookkeeping
   bit core_in_reset;
@@ -319,10 +352,20 @@ module gaultheria_src_tb;
   longint cfg_release_at;
   bit tracking;
   bit axi_tracking;
+  bit cfg_reset_due;
+  longint cfg_reset_reach;
 
   // AXI monitor
-  logic [11:0] write_pending[$];
-  logic [11:0] read_pending[$];
+  axi_access_t write_pending[$];
+  axi_access_t read_pending[$];
+  bit wb_ready_after [8];
+  bit last_wb_ready;
+  longint wb_ready_fell_at;
+  longint wb_ready_rose_at;
+  longint write_accepted_at;
+  logic [1:0] write_answer;
+  longint read_accepted_at;
+  logic [1:0] read_answer;
   bit last_bvalid;
   bit last_b_taken;
   logic [1:0] last_bresp;
@@ -571,6 +614,11 @@ module gaultheria_src_tb;
     return w;
   endfunction
 
+  // A sender leaves reset some cycles after core_rst_n rises
+  function automatic bit sender_active(int l, longint c);
+    return !senders_held && c >= sender_release_at[l];
+  endfunction
+
   // Inputs for the core cycle c, applied after its edge
   function automatic void drive_core(longint c);
     bit [BANKS-1:0] banks_used = '0;
@@ -590,7 +638,9 @@ module gaultheria_src_tb;
     for (int l = 0; l < LINKS; l++) begin
       vote_t v;
       bit send = 0;
-      if (!sender_reset && credits[l] > 0 && below(100) < link_percent) begin
+      if (sender_active(l, c) && credits[l] == 0 && (link_queue[l].size() > 0 || pool_count > 0))
+        credit_starved[l]++;
+      if (sender_active(l, c) && credits[l] > 0 && below(100) < link_percent) begin
         if (link_queue[l].size() > 0) begin
           v = link_queue[l].pop_front();
           send = 1;
@@ -609,6 +659,8 @@ module gaultheria_src_tb;
       rsp_valid[l] = send;
       if (send) begin
         credits[l]--;
+        votes_sent[l]++;
+        sent_since_release[l]++;
         pending_votes[v.id][v.socket]--;
         banks_used[v.id[2:0]] = 1'b1;
         rsp_id[l] = v.id;
@@ -710,16 +762,33 @@ module gaultheria_src_tb;
       error("wb_ready low while the core logic is out of reset");
   endfunction
 
-  // Credits after a core reset come one per cycle, eight per link
+  // Reset credits come one per cycle, eight per link, after the wait that lets late senders leave reset
   function automatic void watch_reset_credits(longint c);
+    longint since = c - core_release_at;
+    bit timed = core_release_at >= 0;
+
     for (int l = 0; l < LINKS; l++) begin
       if (reset_credits[l] > 0 && reset_credits[l] < FIFO && !sampled_credit[l])
         error($sformatf("link %0d returned %0d reset credits, then paused", l, reset_credits[l]));
       if (sampled_credit[l] && reset_credits[l] < FIFO) begin
+        if (reset_credits[l] == 0) begin
+          first_credit_at[l] = c;
+          if (timed && (since < CREDIT_FIRST || since > CREDIT_LAST))
+            error($sformatf("link %0d returned its first reset credit %0d cycles after core_rst_n rose, expected %0d or %0d",
+                            l, since, CREDIT_FIRST, CREDIT_LAST));
+        end
         reset_credits[l]++;
       end
-      if (c == core_release_at + 30 && reset_credits[l] < FIFO)
-        error($sformatf("link %0d got %0d credits in the 30 cycles after the core reset", l, reset_credits[l]));
+
+      // the sender counts every reset credit, however late it left reset
+      if (timed && since == CREDIT_LAST + FIFO) begin
+        if (reset_credits[l] < FIFO)
+          error($sformatf("link %0d returned %0d reset credits in the %0d cycles after core_rst_n rose", l, reset_credits[l],
+                          since));
+        else if (sent_since_release[l] == 0 && credits[l] != FIFO)
+          error($sformatf("link %0d sender, out of reset %0d cycles after core_rst_n, counts %0d reset credits, expected %0d",
+                          l, sender_delay[l], credits[l], FIFO));
+      end
     end
   endfunction
 
@@ -737,11 +806,26 @@ module gaultheria_src_tb;
       return;
     check_core_staging(c);
 
+    // record wb_ready after each edge for the AXI4-Lite port
+    wb_ready_after[int'((c + 7) % 8)] = sampled_wb_ready;
+    if (sampled_wb_ready && !last_wb_ready)
+      wb_ready_rose_at = c - 1;
+    if (!sampled_wb_ready && last_wb_ready)
+      wb_ready_fell_at = c - 1;
+    last_wb_ready = sampled_wb_ready;
+    judge_axi(c);
+
+    // Clear the model's configuration only after the write taken on the reset's edge, which the model applies one edge late
+    if (cfg_reset_due) begin
+      model.cfg_reset(cfg_reset_reach);
+      cfg_reset_due = 0;
+    end
+
     // return credits to the senders
-    if (!sender_reset) begin
+    if (!core_in_reset) begin
       watch_reset_credits(c);
       for (int l = 0; l < LINKS; l++)
-        if (sampled_credit[l]) begin
+        if (sampled_credit[l] && sender_active(l, c)) begin
           credits[l]++;
           if (credits[l] > FIFO)
             error($sformatf("link %0d holds %0d credits, more than its FIFO", l, credits[l]));
@@ -764,6 +848,7 @@ module gaultheria_src_tb;
         seen_cycle[id] = c;
         seen_race[id] = sampled_cpl[11];
         seen_timeout[id] = sampled_cpl[10];
+        seen_bundle[id] = sampled_cpl;
       end
       if (cpl_ready) begin
         model.completion_taken(c, id);
@@ -829,19 +914,40 @@ module gaultheria_src_tb;
       finish_fail();
   endfunction
 
-  // AXI4-Lite rules on the edge that ends cfg cycle k
-  function automatic bit mapped(logic [11:0] address);
-    case ({address[11:2], 2'b00})
-      REG_CONTROL, REG_PEER_MASK, REG_TIMEOUT, REG_ERROR, REG_STATUS, REG_INFO,
-      REG_REQUESTS, REG_COMPLETES, REG_TIMEOUTS, REG_VOTE_DROPS, REG_WB_DROPS, REG_CONFLICTS:
-        return 1;
-      default:
-        return 0;
-    endcase
+  // wb_ready after the edge that ends core cycle e, known from the sample of cycle e+1 on
+  function automatic bit ready_after(longint e);
+    return wb_ready_after[int'(e % 8)];
   endfunction
 
+  // Judge each AXI4-Lite access once wb_ready is known after the edges that decide it
+  function automatic void judge_axi(longint c);
+    foreach (write_pending[i])
+      if (!write_pending[i].judged && c == write_pending[i].accepted + 1) begin
+        write_pending[i].ready_after_accept = ready_after(write_pending[i].accepted);
+        write_pending[i].judged = 1'b1;
+        model.write_reg(write_pending[i].accepted, write_pending[i].address, write_pending[i].data, write_pending[i].strobe,
+                        model.write_refused(write_pending[i].ready_after_accept));
+      end
+    foreach (read_pending[i])
+      if (!read_pending[i].judged && c == read_pending[i].accepted + 3) begin
+        read_pending[i].ready_after_accept = ready_after(read_pending[i].accepted);
+        read_pending[i].ready_after_sample = ready_after(read_pending[i].accepted + 2);
+        read_pending[i].judged = 1'b1;
+      end
+  endfunction
+
+  function automatic string level(bit value);
+    if (value)
+      return "high";
+    return "low";
+  endfunction
+
+  // AXI4-Lite rules on the edge that ends cfg cycle k
   function automatic void end_of_cfg_cycle(longint k);
     bit held;
+    bit refused;
+    logic [1:0] expected;
+    axi_access_t access;
 
     if (k < 0)
       return;
@@ -852,6 +958,10 @@ module gaultheria_src_tb;
     if (!axi_tracking)
       return;
 
+    // the ready outputs shown now were set by the previous cfg_clk edge, which must have left wb_ready high
+    if (!ready_after(cycle - 3) && (sampled_awready || sampled_wready || sampled_arready))
+      error($sformatf("AXI4-Lite ready high (aw %0d w %0d ar %0d) after the cfg_clk edge of cycle %0d, which left wb_ready low",
+                      sampled_awready, sampled_wready, sampled_arready, cycle - 3));
     if (sampled_awready != sampled_wready)
       error("awready and wready differ");
     if (sampled_awready && !(axil_awvalid && axil_wvalid))
@@ -867,8 +977,14 @@ module gaultheria_src_tb;
       if (!held) begin
         if (write_pending.size() == 0)
           error("write response without a write");
-        else if (sampled_bresp != (mapped(write_pending[0]) ? 2'd0 : 2'd2))
-          error($sformatf("write to %h answered %0d", write_pending[0], sampled_bresp));
+        else begin
+          refused = model.write_refused(write_pending[0].ready_after_accept);
+          if (sampled_bresp != model.response(write_pending[0].address, refused))
+            error($sformatf("write to %h accepted in cycle %0d, with wb_ready %s after that edge, answered %0d",
+                            write_pending[0].address, write_pending[0].accepted, level(write_pending[0].ready_after_accept),
+                            sampled_bresp));
+        end
+        write_answer = sampled_bresp;
         last_b_cycle = cycle - 2;
       end
       if (axil_bready && write_pending.size() > 0)
@@ -879,12 +995,17 @@ module gaultheria_src_tb;
     last_b_taken = sampled_bvalid && axil_bready;
     last_bresp = sampled_bresp;
 
-    // write address and data
+    // Apply a write to the model on the next core edge, because wb_ready after its accept edge is sampled only then
     if (axil_awvalid && sampled_awready) begin
       if (last_bvalid && !last_b_taken)
         error("write taken while a response waits");
-      model.write_reg(cycle - 1, axil_awaddr, axil_wdata, axil_wstrb);
-      write_pending.push_back(axil_awaddr);
+      access = '0;
+      access.address = axil_awaddr;
+      access.data = axil_wdata;
+      access.strobe = axil_wstrb;
+      access.accepted = cycle - 1;
+      write_pending.push_back(access);
+      write_accepted_at = cycle - 1;
     end
     if (write_pending.size() > 1)
       error("a second write taken before the first was answered");
@@ -897,10 +1018,21 @@ module gaultheria_src_tb;
       if (!held) begin
         if (read_pending.size() == 0)
           error("read response without a read");
-        else if (!mapped(read_pending[0]) && (sampled_rresp != 2'd2 || sampled_rdata != 32'h0))
-          error($sformatf("read of unmapped %h answered %0d with %h", read_pending[0], sampled_rresp, sampled_rdata));
-        else if (mapped(read_pending[0]) && sampled_rresp != 2'd0)
-          error($sformatf("read of %h answered %0d", read_pending[0], sampled_rresp));
+        else if (!read_pending[0].judged)
+          error($sformatf("read of %h accepted in cycle %0d answered before its data was sampled", read_pending[0].address,
+                          read_pending[0].accepted));
+        else begin
+          refused = model.read_refused(read_pending[0].ready_after_accept, read_pending[0].ready_after_sample);
+          expected = model.response(read_pending[0].address, refused);
+          if (expected != 2'd0 && (sampled_rresp != 2'd2 || sampled_rdata != 32'h0))
+            error($sformatf("read of %h accepted in cycle %0d, with wb_ready %s after that edge and %s after the next, answered %0d with %h",
+                            read_pending[0].address, read_pending[0].accepted, level(read_pending[0].ready_after_accept),
+                            level(read_pending[0].ready_after_sample), sampled_rresp, sampled_rdata));
+          else if (sampled_rresp != expected)
+            error($sformatf("read of %h accepted in cycle %0d, with wb_ready high after that edge and the next, answered %0d",
+                            read_pending[0].address, read_pending[0].accepted, sampled_rresp));
+        end
+        read_answer = sampled_rresp;
       end
       if (axil_rready && read_pending.size() > 0)
         void'(read_pending.pop_front());
@@ -913,7 +1045,11 @@ module gaultheria_src_tb;
     if (axil_arvalid && sampled_arready) begin
       if (last_rvalid && !last_r_taken)
         error("read taken while a response waits");
-      read_pending.push_back(axil_araddr);
+      access = '0;
+      access.address = axil_araddr;
+      access.accepted = cycle - 1;
+      read_pending.push_back(access);
+      read_accepted_at = cycle - 1;
     end
     if (read_pending.size() > 1)
       error("a second read taken before the first was answered");
@@ -982,7 +1118,7 @@ module gaultheria_src_tb;
     core_rst_n = 1'b0;
     core_in_reset = 1;
     core_assert_at = cycle;
-    sender_reset = 1;
+    senders_held = 1;
     tracking = 0;
     for (int l = 0; l < LINKS; l++)
       credits[l] = 0;
@@ -993,10 +1129,13 @@ module gaultheria_src_tb;
     core_rst_n = 1'b1;
     core_in_reset = 0;
     core_release_at = cycle;
-    sender_reset = 0;
+    senders_held = 0;
     for (int l = 0; l < LINKS; l++) begin
       credits[l] = 0;
       reset_credits[l] = 0;
+      first_credit_at[l] = -1;
+      sent_since_release[l] = 0;
+      sender_release_at[l] = cycle + sender_delay[l];
     end
     model.core_reset();
     abandoned.delete();
@@ -1012,7 +1151,8 @@ module gaultheria_src_tb;
     cfg_in_reset = 1;
     cfg_assert_at = cfg_cycle;
     axi_tracking = 0;
-    model.cfg_reset(cycle + 12);
+    cfg_reset_reach = cycle + 12;
+    cfg_reset_due = 1;
   endtask
 
   task automatic release_cfg_reset();
@@ -1280,12 +1420,37 @@ module gaultheria_src_tb;
       end
     endtask
 
+    function automatic bit credits_back();
+      for (int l = 0; l < LINKS; l++)
+        if (credits[l] != FIFO || reset_credits[l] != FIFO)
+          return 0;
+      return 1;
+    endfunction
+
+    // Wait for the reset credits of every link
+    task automatic wait_credits(string where);
+      longint deadline = core_release_at + CREDIT_LAST + FIFO + 4;
+      while (!credits_back()) begin
+        if (cycle > deadline) begin
+          error($sformatf("%s: links hold %0d %0d %0d %0d credits %0d cycles after core_rst_n rose", where, credits[0],
+                          credits[1], credits[2], credits[3], cycle - core_release_at));
+          finish_fail();
+        end
+        next_cycle();
+      end
+    endtask
+
     // Release both resets and bring the collector up
     task automatic boot(logic [7:0] peer_mask, logic [15:0] timeout, bit open);
       logic [31:0] info;
+      if (!delays_preset)
+        for (int l = 0; l < LINKS; l++)
+          sender_delay[l] = below(SENDER_LATEST + 1);
       next_cycle(12);
       release_cfg_reset();
       release_core_reset();
+      $display("[%0d] boot: link senders leave reset %0d, %0d, %0d and %0d cycles after core_rst_n", cycle, sender_delay[0],
+               sender_delay[1], sender_delay[2], sender_delay[3]);
       next_cycle(8);
       axi_read(REG_INFO, info);
       if (info[31:16] != 16'd512 || info[7:0] != 8'(VB_DEPTH))
@@ -1296,6 +1461,10 @@ module gaultheria_src_tb;
         axi_write(REG_PEER_MASK, {24'h0, peer_mask});
       if (timeout != 16'h0)
         axi_write(REG_TIMEOUT, {16'h0, timeout});
+      wait_credits("boot");
+      $display("[%0d] boot: first reset credits %0d, %0d, %0d and %0d cycles after core_rst_n", cycle,
+               first_credit_at[0] - core_release_at, first_credit_at[1] - core_release_at, first_credit_at[2] - core_release_at,
+               first_credit_at[3] - core_release_at);
       if (open)
         start_intake();
     endtask
@@ -1711,11 +1880,133 @@ module gaultheria_src_tb;
       check_counters("errors");
     endtask
 
+    // Take requests, each voted at once, until the intake offers the given ID
+    task automatic offer_id(int id, string where, output bit found);
+      found = 0;
+      for (int i = 0; i < 2 * BANKS && !found; i++) begin
+        longint taken_at;
+        int next;
+        while (!sampled_req_ready)
+          next_cycle();
+        if (int'(sampled_req_id) == id)
+          found = 1;
+        else begin
+          take(1);
+          next = int'(taken_queue[0].id);
+          taken_at = taken_queue[0].cycle;
+          finish_votes(next, i % LINKS, 1);
+          wait_completion(next, taken_at, 100, where);
+        end
+      end
+      if (!found)
+        error($sformatf("%s: the intake did not offer ID %0d again within %0d requests", where, id, 2 * BANKS));
+    endtask
+
+    // Hand out the ID again and check that it completes normally when voted at once
+    task automatic reuse(int id, string where);
+      bit found;
+      longint taken_at;
+      offer_id(id, where, found);
+      if (!found)
+        return;
+      take(1);
+      taken_at = taken_queue[0].cycle;
+      if (int'(taken_queue[0].id) != id)
+        error($sformatf("bench: %s: ID %0d taken instead of %0d", where, taken_queue[0].id, id));
+      finish_votes(id, 0, 1);
+      wait_completion(id, taken_at, 100, where);
+      if (seen_timeout[id])
+        error($sformatf("%s: ID %0d, voted at once, completed with timeout", where, id));
+    endtask
+
+    // Sweep the final vote of a request with six votes across its timeout. Every request is taken in one phase of the
+    // age tick, so the timeout falls at one distance from the allocation.
+    task automatic final_vote_sweep(int period);
+      int first_offset = 3 * period - 14;
+      int last_offset = 4 * period + 14;
+      int last_normal = -1;
+      int first_timeout = 1000;
+      int earliest_shown = 1000;
+      int latest_shown = 0;
+      longint phase = -1;
+      string outcomes = "";
+
+      $display("[%0d] timeout: final vote from %0d to %0d cycles after allocation, period %0d", cycle, first_offset, last_offset,
+               period);
+      axi_write(REG_TIMEOUT, period);
+      for (int offset = first_offset; offset <= last_offset; offset++) begin
+        request_t r = make_request(PLAN_NONE);
+        longint aligned = cycle + 2;
+        longint taken_at;
+        int id;
+        logic [31:0] shown;
+
+        // take the request in the tick phase of the first one
+        if (phase >= 0)
+          while (aligned % period != phase)
+            aligned++;
+        r.not_before = aligned;
+        taken_queue.delete();
+        request_queue.push_back(r);
+        while (taken_queue.size() == 0) begin
+          if (cycle > aligned + 20) begin
+            error("final vote sweep: request not taken");
+            finish_fail();
+          end
+          next_cycle();
+        end
+        id = int'(taken_queue[0].id);
+        taken_at = taken_queue[0].cycle;
+        if (phase < 0)
+          phase = taken_at % period;
+        else if (taken_at != aligned)
+          error($sformatf("bench: final vote sweep request taken in cycle %0d, not %0d", taken_at, aligned));
+
+        // six plain votes at once, then a final vote that shows in every field
+        for (int s = 1; s <= 6; s++)
+          schedule_vote(make_vote(id, s, STATE_I, 1'b0, 1'b0, s % LINKS), taken_at + 1);
+        schedule_vote(make_vote(id, 7, STATE_M, 1'b1, 1'b1, 3), taken_at + offset);
+        wait_completion(id, taken_at, last_offset + 40, "final vote sweep");
+        wait_cycle(taken_at + last_offset + 20);
+        shown = seen_bundle[id];
+
+        if (seen_timeout[id]) begin
+          outcomes = {outcomes, "T"};
+          if (offset < first_timeout)
+            first_timeout = offset;
+          if (seen_cycle[id] - taken_at < earliest_shown)
+            earliest_shown = int'(seen_cycle[id] - taken_at);
+          if (seen_cycle[id] - taken_at > latest_shown)
+            latest_shown = int'(seen_cycle[id] - taken_at);
+          // fields 31:29 peer state, 13 owner valid, 12 dirty
+          if (shown[31:29] != STATE_I || shown[13] || shown[12])
+            error($sformatf("final vote sweep: timeout completion for ID %0d carries the final vote sent %0d cycles after allocation",
+                            id, offset));
+        end else begin
+          outcomes = {outcomes, "N"};
+          last_normal = offset;
+        end
+        if (!model.is_free(id))
+          error($sformatf("final vote sweep: ID %0d is not free after its final vote, %0d cycles after allocation", id, offset));
+        reuse(id, $sformatf("ID reused after a final vote %0d cycles after allocation", offset));
+      end
+
+      $display("[%0d] timeout: outcomes N(ormal) or T(imeout) by offset from %0d: %s", cycle, first_offset, outcomes);
+      $display("[%0d] timeout: last normal completion at offset %0d, first timeout at %0d, timeout completions %0d to %0d cycles after allocation",
+               cycle, last_normal, first_timeout, earliest_shown, latest_shown);
+      if (outcomes[0] != "N" || outcomes[outcomes.len() - 1] != "T")
+        error("final vote sweep: the sweep does not reach from normal completions to timeouts");
+      if (last_normal - first_timeout >= period)
+        error($sformatf("final vote sweep: normal and timeout completions mix over %0d offsets, more than one period of %0d",
+                        last_normal - first_timeout + 1, period));
+      if (first_timeout - 6 < first_offset || last_normal + 6 > last_offset)
+        error("bench: the final vote sweep does not cover six cycles either side of the timeout");
+    endtask
+
     // Timeouts, quarantine and release
     task automatic test_timeout();
       int x;
       int y;
-      int z;
       longint taken_at;
       int bank_ids[$];
       int others[$];
@@ -1793,20 +2084,7 @@ module gaultheria_src_tb;
       send_random_vote(3, x, 7, 1);
       settle("last late vote", 200, 1);
 
-      $display("[%0d] timeout: final vote within a tick of the timeout", cycle);
-      take(1);
-      z = int'(taken_queue[0].id);
-      taken_at = taken_queue[0].cycle;
-      for (int s = 1; s <= 6; s++)
-        send_random_vote(s % LINKS, z, s, 1);
-      wait_cycle(taken_at + 3 * period + period / 2);
-      send_random_vote(0, z, 7, 0);
-      wait_completion(z, taken_at, 2 * period + 40, "final vote and timeout");
-      settle("final vote and timeout", 200, 1);
-      $display("[%0d] timeout: the final vote and the timeout gave a %s completion", cycle,
-               seen_timeout[z] ? "timeout" : "normal");
-      if (!model.is_free(z))
-        error($sformatf("entry %0d is not free after its final vote and timeout", z));
+      final_vote_sweep(8);
       axi_write(REG_TIMEOUT, 32'd0);
 
       $display("[%0d] timeout: quarantine holds until RELEASE", cycle);
@@ -1931,13 +2209,194 @@ module gaultheria_src_tb;
       axi_write(REG_PEER_MASK, 32'hfe);
       settle("mask reopened", 400);
       check_counters("mask");
+
+      quarantine_holds_change(q);
+      stale_vote_after_reuse(q);
+      check_counters("stale vote");
+      cfg_reset_with_quarantine();
+      check_counters("mask after the configuration reset");
+    endtask
+
+    // Time out one request that has the votes of the given sockets
+    task automatic quarantine(logic [7:0] voters, output int id);
+      longint taken_at;
+      int step = 1;
+      axi_write(REG_TIMEOUT, 32'd20);
+      take(1);
+      id = int'(taken_queue[0].id);
+      taken_at = taken_queue[0].cycle;
+      for (int s = 0; s < 8; s++)
+        if (voters[s]) begin
+          send_vote(s % LINKS, id, s, STATE_S, 1'b0, 1'b0, step);
+          step++;
+        end
+      wait_completion(id, taken_at, 4 * 20 + 40, "quarantine");
+      if (!seen_timeout[id])
+        error($sformatf("ID %0d with votes %h completed without timeout", id, voters));
+      axi_write(REG_TIMEOUT, 32'd0);
+      next_cycle(4);
+      if (!model.is_quarantined(id))
+        error($sformatf("bench: ID %0d should be quarantined", id));
+    endtask
+
+    // A change from fe to 7e waits for an entry that lacks the votes of sockets 6 and 7
+    task automatic quarantine_holds_change(output int q);
+      longint held_count;
+
+      $display("[%0d] mask: change to 7e held by an entry quarantined without sockets 6 and 7", cycle);
+      clear_errors();
+      quarantine(8'h3e, q);
+      axi_write(REG_PEER_MASK, 32'h7e);
+      next_cycle(10);
+      expect_register(REG_STATUS, 32'h0000_fe03, 32'h0000_ff03, "STATUS with 7e written and an entry quarantined");
+      held_count = requests_taken;
+      taken_queue.delete();
+      request_queue.push_back(make_request(PLAN_NONE));
+      next_cycle(40);
+      if (requests_taken != held_count)
+        error("request taken while a quarantined entry holds the change to 7e");
+
+      // socket 6 alone leaves the record incomplete under the active mask
+      send_vote(0, q, 6, STATE_S, 1'b0, 1'b0, 1);
+      next_cycle(40);
+      if (!model.is_quarantined(q))
+        error("bench: the entry should still be quarantined after socket 6's vote");
+      expect_register(REG_STATUS, 32'h0000_fe03, 32'h0000_ff03, "STATUS after socket 6's late vote");
+      if (requests_taken != held_count)
+        error("request taken after socket 6's late vote, with the entry still lacking socket 7");
+      expect_error_bits(8'h00, "socket 6's late vote");
+
+      // socket 7 lies outside 7e but inside the active mask, so its vote completes the record
+      send_vote(1, q, 7, STATE_E, 1'b0, 1'b1, 1);
+      begin
+        longint deadline = cycle + 60;
+        while (requests_taken == held_count) begin
+          if (cycle > deadline) begin
+            error("no request taken after socket 7's late vote freed the quarantined entry");
+            finish_fail();
+          end
+          next_cycle();
+        end
+      end
+      $display("[%0d] mask: socket 7's late vote freed ID %0d and the change to 7e took effect", cycle, q);
+      expect_register(REG_STATUS, 32'h0000_7e01, 32'h0000_ff03, "STATUS after socket 7's late vote");
+      expect_error_bits(8'h00, "socket 7's late vote");
+      finish_votes(int'(taken_queue[0].id), 2, 1);
+      settle("request under 7e", 300);
+    endtask
+
+    // Nothing in a vote names its request, so a stale vote for a reused ID counts for the new request
+    task automatic stale_vote_after_reuse(int q);
+      int id;
+      bit found;
+
+      $display("[%0d] mask: back to fe, stale vote of socket 7 for ID %0d once it is reused", cycle, q);
+      clear_errors();
+      axi_write(REG_PEER_MASK, 32'hfe);
+      next_cycle(6);
+      expect_register(REG_STATUS, 32'h0000_fe01, 32'h0000_ff03, "STATUS back at fe");
+      offer_id(q, "reuse after the change", found);
+      if (!found)
+        finish_fail();
+      take(1);
+      id = int'(taken_queue[0].id);
+      if (id != q)
+        error($sformatf("bench: ID %0d taken instead of %0d", id, q));
+      send_vote(1, id, 7, STATE_E, 1'b0, 1'b1, 1);
+      for (int s = 1; s <= 7; s++)
+        send_vote(2, id, s, STATE_I, 1'b0, 1'b0, 3 + s);
+      settle("stale vote", 300);
+      if (seen_bundle[id][16:13] != {3'd7, 1'b1} || seen_bundle[id][31:29] != STATE_E)
+        error($sformatf("completion for reused ID %0d shows owner %0d/%0d and peer state %0d, expected socket 7's stale E vote",
+                        id, seen_bundle[id][13], seen_bundle[id][16:14], seen_bundle[id][31:29]));
+      expect_error_bits(8'h08, "socket 7's own vote after its stale one");
+      clear_errors();
+    endtask
+
+    // A configuration reset clears PEER_MASK, and the quarantined entries keep the old mask until late votes free them
+    task automatic cfg_reset_with_quarantine();
+      int lacking_both;
+      int lacking_seven;
+      int lacking_six;
+      longint held_count;
+
+      $display("[%0d] mask: configuration reset with three entries quarantined", cycle);
+      clear_errors();
+      quarantine(8'h3e, lacking_both);
+      quarantine(8'h7e, lacking_seven);
+      quarantine(8'hbe, lacking_six);
+      assert_cfg_reset();
+      next_cycle(16);
+      release_cfg_reset();
+      next_cycle(8);
+      expect_register(REG_PEER_MASK, 32'h0, 32'hff, "PEER_MASK after the configuration reset");
+      expect_register(REG_STATUS, 32'h0000_fe03, 32'h0000_ff03, "STATUS with entries quarantined under fe");
+      held_count = requests_taken;
+      request_queue.push_back(make_request(PLAN_NONE));
+      next_cycle(30);
+      if (requests_taken != held_count)
+        error("request taken after the configuration reset cleared PEER_MASK");
+
+      // late votes are judged against fe, and the last one lets the zero mask take effect
+      send_vote(0, lacking_both, 6, STATE_S, 1'b0, 1'b0, 1);
+      send_vote(1, lacking_seven, 7, STATE_M, 1'b1, 1'b1, 1);
+      send_vote(2, lacking_six, 6, STATE_I, 1'b0, 1'b0, 1);
+      next_cycle(20);
+      expect_register(REG_STATUS, 32'h0000_fe03, 32'h0000_ff03, "STATUS with one entry still lacking socket 7");
+      send_vote(3, lacking_both, 7, STATE_F, 1'b0, 1'b0, 1);
+      next_cycle(20);
+      if (model.quarantined() != 0)
+        error($sformatf("bench: %0d entries still quarantined after their late votes", model.quarantined()));
+      expect_error_bits(8'h00, "late votes after the configuration reset");
+      expect_register(REG_STATUS, 32'h0000_0001, 32'h0000_ff03, "STATUS once the late votes freed every entry");
+      if (requests_taken != held_count)
+        error("request taken under the zero mask");
+      withdraw_requests();
+      axi_write(REG_PEER_MASK, 32'hfe);
+      next_cycle(6);
+      expect_register(REG_STATUS, 32'h0000_fe01, 32'h0000_ff03, "STATUS back at fe");
+      settle("configuration reset with quarantined entries", 300, 1);
+    endtask
+
+    // Keep about 200 requests in flight, four votes a cycle to four banks, and count each link's votes
+    task automatic full_rate(int cycles, string where);
+      longint sent_before [LINKS];
+      longint starved_before [LINKS];
+      int ramp = 60;
+      int slowest = 100;
+
+      for (int i = 0; i < ramp + cycles; i++) begin
+        while (model.in_flight() + request_queue.size() < 200)
+          request_queue.push_back(make_request(PLAN_POOL));
+        if (i == ramp)
+          for (int l = 0; l < LINKS; l++) begin
+            sent_before[l] = votes_sent[l];
+            starved_before[l] = credit_starved[l];
+          end
+        next_cycle();
+      end
+      for (int l = 0; l < LINKS; l++) begin
+        int percent = int'((votes_sent[l] - sent_before[l]) * 100 / cycles);
+        if (percent < slowest)
+          slowest = percent;
+        if (credit_starved[l] != starved_before[l])
+          error($sformatf("%s: link %0d ran out of credits in %0d of %0d cycles", where, l, credit_starved[l] - starved_before[l],
+                          cycles));
+      end
+      $display("[%0d] %s: slowest link sent a vote in %0d%% of %0d cycles", cycle, where, slowest, cycles);
+      if (slowest < 100)
+        error($sformatf("%s: a link sent votes in only %0d%% of the cycles", where, slowest));
     endtask
 
     // Core reset alone in mid-traffic
     task automatic test_core_reset();
       int stale[$];
       longint taken_before;
+      int delays [8] = '{0, 32, 1, 31, 8, 16, 24, 3};
 
+      // senders that leave reset late after power-up
+      delays_preset = 1;
+      sender_delay = '{32, 0, 17, 31};
       boot(8'hfe, 0, 1);
       axi_write(REG_TIMEOUT, 32'd1000);
       writeback_auto = 1;
@@ -1969,20 +2428,7 @@ module gaultheria_src_tb;
       taken_before = requests_taken;
 
       $display("[%0d] core_reset: credits, closed intake and stale votes", cycle);
-      begin
-        longint deadline = cycle + 40;
-        bit full = 0;
-        while (!full) begin
-          full = 1;
-          for (int l = 0; l < LINKS; l++)
-            full &= credits[l] == FIFO && reset_credits[l] == FIFO;
-          if (cycle > deadline) begin
-            error("links did not get their credits back after the core reset");
-            finish_fail();
-          end
-          next_cycle();
-        end
-      end
+      wait_credits("core reset");
       for (int i = 0; i < stale.size(); i++)
         send_vote(i % LINKS, stale[i], 1 + i % 7, STATE_M, 0, 1, 1 + i / LINKS);
       next_cycle(80);
@@ -2005,8 +2451,38 @@ module gaultheria_src_tb;
       settle("core_reset", 2000);
       check_counters("core_reset");
 
+      // Reset in mid-traffic again and again, each link's sender leaving reset at its own delay
+      for (int round = 0; round < 8; round++) begin
+        string where = $sformatf("core_reset round %0d", round);
+        for (int l = 0; l < LINKS; l++)
+          sender_delay[l] = delays[(round + 2 * l) % 8];
+        ready_mode = READY_RANDOM;
+        writeback_auto = 1;
+        for (int i = 0; i < 100 + 7 * round; i++) begin
+          while (model.in_flight() + request_queue.size() < 100)
+            request_queue.push_back(make_request(PLAN_POOL));
+          next_cycle();
+        end
+        assert_core_reset();
+        next_cycle(8 + round % 3);
+        drop_votes();
+        release_core_reset();
+        wait_credits(where);
+        $display("[%0d] %s: senders out of reset after %0d, %0d, %0d and %0d cycles, first credits after %0d, %0d, %0d and %0d",
+                 cycle, where, sender_delay[0], sender_delay[1], sender_delay[2], sender_delay[3],
+                 first_credit_at[0] - core_release_at, first_credit_at[1] - core_release_at, first_credit_at[2] - core_release_at,
+                 first_credit_at[3] - core_release_at);
+        start_intake();
+        ready_mode = READY_ON;
+        full_rate(240, where);
+      end
+      withdraw_requests();
+      settle("core_reset rounds", 2000);
+      check_counters("core_reset rounds");
+
       // Switch test_mode only while the port and the synchronizer agree, since the switch itself is unspecified
       $display("[%0d] core_reset: release in test mode", cycle);
+      sender_delay = '{0, 0, 0, 0};
       assert_core_reset();
       next_cycle(8);
       test_mode = 1'b1;
@@ -2212,12 +2688,164 @@ module gaultheria_src_tb;
       settle("axi traffic", 1000);
       check_counters("axi");
       axi_ready_percent = 0;
+
+      $display("[%0d] axi: accesses around a core reset", cycle);
+      axi_reset_sweep(REG_PEER_MASK, "PEER_MASK");
+      axi_reset_sweep(REG_TIMEOUT, "TIMEOUT");
+      axi_reset_sweep(REG_ERROR, "ERROR clear");
+      axi_reset_sweep(REG_CONTROL, "START");
+      axi_write(REG_TIMEOUT, 32'h0);
+      start_intake();
+      for (int i = 0; i < 20; i++)
+        request_queue.push_back(make_request(PLAN_POOL));
+      settle("after the core resets", 500);
+      check_counters("axi core reset");
+    endtask
+
+    // Outcomes of one sweep phase, by accept edge from the edge at which wb_ready fell (F) or rose (R)
+    string write_outcomes;
+    string read_outcomes;
+
+    function automatic string outcome(longint accepted, bit okay);
+      longint from = accepted < wb_ready_rose_at ? accepted - wb_ready_fell_at : accepted - wb_ready_rose_at;
+      return $sformatf(" %s%s%0d:%s", accepted < wb_ready_rose_at ? "F" : "R", from < 0 ? "-" : "+", from < 0 ? -from : from,
+                       okay ? "O" : "S");
+    endfunction
+
+    // One write and one counter read offered on a chosen cfg_clk edge around a core reset
+    task automatic axi_reset_trial(logic [11:0] address, int offer_wait, int phase, string name);
+      logic [31:0] previous;
+      logic [31:0] data;
+      logic [31:0] drops_read;
+      logic [31:0] drops_expected;
+      longint drops_before;
+      longint asserted;
+      longint released;
+      longint offered;
+      bit write_okay;
+      bit read_okay;
+      string where;
+
+      // give VOTE_DROPS a count that the reset clears
+      send_vote(0, free_id(), 1, STATE_S, 0, 0, 1);
+      send_vote(1, free_id(), 2, STATE_S, 0, 0, 1);
+      settle(name, 200, 1);
+      drops_before = model.vote_drops;
+      case (address)
+        REG_PEER_MASK: begin
+          previous = {24'h0, model.mask_reg};
+          data = previous ^ 32'h81;
+        end
+        REG_TIMEOUT: begin
+          previous = {16'h0, model.timeout_reg};
+          data = previous ^ 32'h5a5a;
+        end
+        REG_ERROR: begin
+          previous = 32'h0;
+          data = 32'hff;
+        end
+        default: begin
+          previous = 32'h0;
+          data = 32'h1;
+        end
+      endcase
+
+      // core_rst_n falls 12 or 13 cycles after a cfg_clk edge and rises 8 cycles later
+      @(posedge cfg_clk);
+      next_cycle();
+      fork
+        begin
+          next_cycle(11 + phase);
+          asserted = cycle;
+          assert_core_reset();
+          next_cycle(8);
+          drop_votes();
+          release_core_reset();
+          released = cycle;
+        end
+        begin
+          next_cycle(offer_wait);
+          offered = cycle;
+          fork
+            axi_write(address, data);
+            axi_read(REG_VOTE_DROPS, drops_read);
+          join
+        end
+      join
+      wait_credits(name);
+
+      where = $sformatf("%s written in cycle %0d, core_rst_n low in cycles %0d to %0d, wb_ready low after edges %0d to %0d", name,
+                        write_accepted_at, asserted, released - 1, wb_ready_fell_at, wb_ready_rose_at - 1);
+      write_okay = write_answer == 2'd0;
+      read_okay = read_answer == 2'd0;
+      trial_writes[write_okay]++;
+      trial_reads[read_okay]++;
+      write_outcomes = {write_outcomes, outcome(write_accepted_at, write_okay)};
+      read_outcomes = {read_outcomes, outcome(read_accepted_at, read_okay)};
+      if (offered < wb_ready_rose_at && write_accepted_at > released) begin
+        if (write_accepted_at - wb_ready_rose_at < return_lag[0])
+          return_lag[0] = write_accepted_at - wb_ready_rose_at;
+        if (write_accepted_at - wb_ready_rose_at > return_lag[1])
+          return_lag[1] = write_accepted_at - wb_ready_rose_at;
+      end
+
+      // an answered read samples the count on the next cfg_clk edge, before the reset clears it or after
+      if (read_okay) begin
+        drops_expected = read_accepted_at < released ? 32'(drops_before) : 32'h0;
+        if (drops_read != drops_expected)
+          error($sformatf("%s: VOTE_DROPS read in cycle %0d gives %0d, expected %0d", where, read_accepted_at, drops_read,
+                          drops_expected));
+      end
+
+      // an accepted write takes effect exactly when it is answered OKAY
+      case (address)
+        REG_PEER_MASK:
+          expect_register(REG_PEER_MASK, write_okay ? data : previous, 32'hff,
+                          {where, write_okay ? ", OKAY: PEER_MASK" : ", SLVERR: PEER_MASK"});
+        REG_TIMEOUT:
+          expect_register(REG_TIMEOUT, write_okay ? data : previous, 32'hffff,
+                          {where, write_okay ? ", OKAY: TIMEOUT" : ", SLVERR: TIMEOUT"});
+        REG_ERROR:
+          expect_register(REG_ERROR, 32'h0, 32'hff, {where, ": ERROR"});
+        default:
+          expect_register(REG_STATUS, {31'h0, write_okay && write_accepted_at >= released}, 32'h1,
+                          {where, write_okay ? ", OKAY: STATUS intake open" : ", SLVERR: STATUS intake open"});
+      endcase
+    endtask
+
+    // Offer on every cfg_clk edge from before core_rst_n falls until after the ready outputs return
+    task automatic axi_reset_sweep(logic [11:0] address, string name);
+      trial_writes = '{0, 0};
+      trial_reads = '{0, 0};
+      return_lag = '{1000, 0};
+      for (int phase = 0; phase < 2; phase++) begin
+        string fall_clock = "core_clk";
+        string rise_clock = "core_clk";
+        write_outcomes = "";
+        read_outcomes = "";
+        for (int offer_wait = 0; offer_wait <= 36; offer_wait += 2)
+          axi_reset_trial(address, offer_wait, phase, name);
+
+        // every accept edge is a cfg_clk edge
+        if ((write_accepted_at - wb_ready_fell_at) % 2 == 0)
+          fall_clock = "cfg_clk";
+        if ((write_accepted_at - wb_ready_rose_at) % 2 == 0)
+          rise_clock = "cfg_clk";
+        $display("[%0d] axi: %s, core_rst_n falling %0d cycles after a cfg_clk edge: wb_ready falls on a %s edge and rises on a %s edge",
+                 cycle, name, 12 + phase, fall_clock, rise_clock);
+        $display("[%0d] axi: %s writes by accept edge, O(KAY) or S(LVERR):%s", cycle, name, write_outcomes);
+        $display("[%0d] axi: %s VOTE_DROPS reads by accept edge:%s", cycle, name, read_outcomes);
+      end
+      $display("[%0d] axi: %s around a core reset: %0d writes OKAY, %0d SLVERR; VOTE_DROPS reads %0d OKAY, %0d SLVERR",
+               cycle, name, trial_writes[1], trial_writes[0], trial_reads[1], trial_reads[0]);
+      $display("[%0d] axi: %s writes offered during the reset were taken %0d to %0d cycles after the edge at which wb_ready rose",
+               cycle, name, return_lag[0], return_lag[1]);
     endtask
 
     // Race flag at every offset from the completion
-    int stall_offsets [7] = '{-3, -2, -1, 0, 1, 10, 25};
+    int stall_offsets [12] = '{-8, -7, -6, -5, -4, -3, -2, -1, 0, 1, 10, 25};
 
-    task automatic race_trial(int offset, bit retire, bit stalled, int index, string where);
+    task automatic race_trial(int offset, bit retire, bit stalled, int index, string where, output bit raced);
       logic [45:0] line = random_line();
       int id;
       longint taken_at;
@@ -2249,6 +2877,10 @@ module gaultheria_src_tb;
       end
       wait_completion(id, taken_at, 200, where);
       expected = retire ? offset >= -1 : offset <= -2;
+      raced = seen_race[id];
+      if (seen_cycle[id] != completion_at)
+        error($sformatf("bench: %s at offset %0d: completion first shown in cycle %0d, not %0d", where, offset, seen_cycle[id],
+                        completion_at));
       if (seen_race[id] != expected)
         error($sformatf("%s at offset %0d: race %0d", where, offset, seen_race[id]));
       settle(where, 200);
@@ -2294,27 +2926,42 @@ module gaultheria_src_tb;
     task automatic test_race();
       int index = 0;
       logic [45:0] line;
+      bit raced;
+      string flags;
+      string stalled_flags;
 
       boot(8'hfe, 0, 1);
       model.uncontended = 1;
 
       $display("[%0d] race: allocate at every offset", cycle);
-      for (int k = -6; k <= 3; k++) begin
-        race_trial(k, 0, 0, index, "allocate");
+      flags = "";
+      for (int k = -8; k <= 3; k++) begin
+        race_trial(k, 0, 0, index, "allocate", raced);
+        flags = {flags, $sformatf(" %0d:%0d", k, raced)};
         index = (index + 1) % model.vb_depth;
       end
+      $display("[%0d] race: allocate accepted in cycle T+k, k:race%s", cycle, flags);
       $display("[%0d] race: retire at every offset", cycle);
-      for (int k = -5; k <= 3; k++) begin
-        race_trial(k, 1, 0, index, "retire");
+      flags = "";
+      for (int k = -8; k <= 3; k++) begin
+        race_trial(k, 1, 0, index, "retire", raced);
+        flags = {flags, $sformatf(" %0d:%0d", k, raced)};
         index = (index + 1) % model.vb_depth;
       end
+      $display("[%0d] race: retire accepted in cycle T+k, k:race%s", cycle, flags);
       $display("[%0d] race: completion held by cpl_ready", cycle);
+      flags = "";
+      stalled_flags = "";
       foreach (stall_offsets[i]) begin
-        race_trial(stall_offsets[i], 0, 1, index, "allocate while stalled");
+        race_trial(stall_offsets[i], 0, 1, index, "allocate while stalled", raced);
+        flags = {flags, $sformatf(" %0d:%0d", stall_offsets[i], raced)};
         index = (index + 1) % model.vb_depth;
-        race_trial(stall_offsets[i], 1, 1, index, "retire while stalled");
+        race_trial(stall_offsets[i], 1, 1, index, "retire while stalled", raced);
+        stalled_flags = {stalled_flags, $sformatf(" %0d:%0d", stall_offsets[i], raced)};
         index = (index + 1) % model.vb_depth;
       end
+      $display("[%0d] race: allocate with cpl_ready low from T-7 to T+30, k:race%s", cycle, flags);
+      $display("[%0d] race: retire with cpl_ready low from T-7 to T+30, k:race%s", cycle, stalled_flags);
       model.uncontended = 0;
 
       $display("[%0d] race: completion queued behind a stalled one", cycle);
@@ -2537,6 +3184,7 @@ module gaultheria_src_tb;
         if (seen_taken[id] != transfer_at)
           error($sformatf("bench: completion for ID %0d taken in cycle %0d, not %0d", id, seen_taken[id], transfer_at));
         handled++;
+        late_vote_count[offset - LATE_FIRST]++;
       end
       next_cycle(12);
     endtask
@@ -2578,9 +3226,14 @@ module gaultheria_src_tb;
           $display("[%0d] entries: late votes at offsets %0d to %0d done for IDs up to %0d", cycle, first_offset, last_offset,
                    first + batch - 1);
       end
+      for (int offset = first_offset; offset <= last_offset; offset++)
+        $display("[%0d] entries: %0d timeout completions taken with the late vote at the port in cycle %s, every ID handed out again without RELEASE",
+                 cycle, late_vote_count[offset - LATE_FIRST], offset == 0 ? "T" : offset < 0 ? $sformatf("T+%0d", -offset) : $sformatf("T-%0d", offset));
+      $display("[%0d] entries: T is the cycle whose edge transfers the timeout completion", cycle);
     endtask
 
     task automatic test_entries();
+      late_vote_count = '{0, 0, 0, 0, 0, 0, 0, 0};
       boot(8'h24, 0, 1);
 
       // Use a period of 32, because a timeout completion reaches the port about 12 cycles after its tick
@@ -2590,7 +3243,7 @@ module gaultheria_src_tb;
 
       $display("[%0d] entries: late final votes against the transfer of the timeout completion", cycle);
       axi_write(REG_TIMEOUT, 32'd4);
-      late_vote_sweep(-1, 5, 5);
+      late_vote_sweep(LATE_FIRST, LATE_FIRST + 6, 5);
 
       $display("[%0d] entries: RELEASE frees every parked entry", cycle);
       axi_write(REG_TIMEOUT, 32'd0);
@@ -2649,6 +3302,12 @@ module gaultheria_src_tb;
       rsp_state[l] = '0;
       credits[l] = 0;
       reset_credits[l] = 0;
+      first_credit_at[l] = -1;
+      sent_since_release[l] = 0;
+      votes_sent[l] = 0;
+      credit_starved[l] = 0;
+      sender_delay[l] = 0;
+      sender_release_at[l] = 0;
       hidden_vote[l] = 0;
     end
     req_valid = 1'b0;
@@ -2686,7 +3345,8 @@ module gaultheria_src_tb;
     pool_count = 0;
     pool_next = 0;
     link_percent = 100;
-    sender_reset = 1;
+    senders_held = 1;
+    delays_preset = 0;
     request_taken = 0;
     request_withdraw = 0;
     request_percent = 100;
@@ -2715,6 +3375,7 @@ module gaultheria_src_tb;
       seen_taken[i] = -1;
       seen_race[i] = 0;
       seen_timeout[i] = 0;
+      seen_bundle[i] = '0;
     end
     for (int i = 0; i < LINE_POOL; i++)
       lines[i] = random_line();
@@ -2729,6 +3390,7 @@ module gaultheria_src_tb;
     cfg_release_at = -100;
     tracking = 0;
     axi_tracking = 0;
+    cfg_reset_due = 0;
     clear_axi_monitor();
     closed_reported = 0;
     zero_reported = 0;
@@ -2736,6 +3398,14 @@ module gaultheria_src_tb;
     last_bresp = '0;
     last_r = '0;
     last_b_cycle = 0;
+    wb_ready_after = '{default: 1'b0};
+    last_wb_ready = 0;
+    wb_ready_fell_at = -1;
+    wb_ready_rose_at = -1;
+    write_accepted_at = -1;
+    write_answer = '0;
+    read_accepted_at = -1;
+    read_answer = '0;
     axi_ready_percent = 0;
     writes_issued = 0;
     writes_done = 0;

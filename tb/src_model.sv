@@ -240,8 +240,34 @@ class src_model;
     return {16'h0000, active_mask, 6'b000000, change_pending(), intake_open};
   endfunction
 
-  // Register writes, applied on the handshake edge
-  function void write_reg(longint c, logic [11:0] address, logic [31:0] data, logic [3:0] strobe);
+  function bit mapped(logic [11:0] address);
+    case ({address[11:2], 2'b00})
+      12'h000, 12'h004, 12'h008, 12'h00c, 12'h010, 12'h014, 12'h020, 12'h024, 12'h028, 12'h02c, 12'h030, 12'h034:
+        return 1;
+      default:
+        return 0;
+    endcase
+  endfunction
+
+  // A write is refused when wb_ready is low after the cfg_clk edge that accepts it
+  function bit write_refused(bit ready_after_accept);
+    return !ready_after_accept;
+  endfunction
+
+  // A read is refused when wb_ready is low after its accept edge or after the next cfg_clk edge, where the data is sampled
+  function bit read_refused(bit ready_after_accept, bit ready_after_sample);
+    return !ready_after_accept || !ready_after_sample;
+  endfunction
+
+  // A refused access is answered SLVERR, like an unmapped one
+  function logic [1:0] response(logic [11:0] address, bit refused);
+    return mapped(address) && !refused ? 2'd0 : 2'd2;
+  endfunction
+
+  // Register writes, applied on the handshake edge unless refused
+  function void write_reg(longint c, logic [11:0] address, logic [31:0] data, logic [3:0] strobe, bit refused = 0);
+    if (refused)
+      return;
     case ({address[11:2], 2'b00})
       12'h000: begin
         if (strobe[0] && data[0])
