@@ -43,8 +43,8 @@ runs are named by their plusargs (``test=NAME``) in ``design.json``.
    * - R6
      - serious
      - With ``cpl_ready`` low past the timeout, complete entries time out and get a second completion, and entries whose final votes wait in a link FIFO complete with a partial record.
-     - Done entries do not age, the age tick pauses while the completion port is stalled or a link head is held back, and a timed-out or quarantined entry never         qu completes again.
-     - bench ``test=timeout``: long ``cpl_ready`` stall with the timeout armed, then a real timeout with late votes and arantine
+     - Done entries do not age, the age tick pauses while the completion port is stalled or a link head is held back, and a timed-out or quarantined entry never completes again.
+     - bench ``test=timeout``: long ``cpl_ready`` stall with the timeout armed, then a real timeout with late votes and quarantine
    * - R7
      - moderate
      - With 64 entries held, a registered ``wb_ready`` either refuses the retire that would free an entry or lets an allocate overwrite a live entry.
@@ -116,3 +116,83 @@ review. They were fixed the same way and are covered as listed.
      - The compare applies the port register too.
      - pipeline model (a copy without it fails in eight cycles); bench
        ``test=race``
+
+Second review
+-------------
+
+A second reading of the plan against the requirements gave six more
+cases. Each was run on the design as it then stood. Four were already
+handled by the specification and the RTL, and two were faults that are now
+fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - Finding
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - serious
+     - An allocate of the completing line accepted three cycles before the
+       completion shows sits in the writeback port register during the
+       compare and is written only after it, so the plan's pipeline
+       reports no race. A retire at that offset leaves a false race.
+     - Already handled: the compare applies the port register (M2).
+     - bench ``test=race``: allocate and retire at every offset from
+       *T-8* to *T+3*, and with ``cpl_ready`` held, race flag as specified
+   * - S2
+     - serious
+     - The final vote completes an expired entry, and in the next cycle
+       the bank injects the entry's timeout from its one-cycle-old
+       candidate. The entry goes from done to timeout issued, its own
+       completion then quarantines it, and the ID leaks until
+       ``RELEASE``.
+     - Fixed: an injection moves only an entry that is still expired, and
+       a timeout operation that meets an entry that is no longer waiting
+       pushes nothing.
+     - bench ``test=timeout``: final vote swept over 37 offsets across the
+       timeout, one completion per request, and every ID reused
+   * - S3
+     - serious
+     - A late vote completes a timed-out entry while its completion waits
+       in the collector. The plan has no state for that, so the entry is
+       quarantined when the completion transfers and is never freed.
+     - Already handled: the tracker has a state for a timed-out entry
+       whose record is complete, and the transfer frees it.
+     - bench ``test=entries``: all 512 IDs with the late vote from *T-5*
+       to *T+1* around the transfer, every ID handed out again without
+       ``RELEASE``
+   * - S4
+     - serious
+     - A link sender leaves its own reset some cycles after the
+       collector and misses the reset credits, so the link runs short of
+       credits or stops.
+     - Fixed: the collector waits 32 cycles after its reset before the
+       reset credits, and every sender must be out of reset within 32
+       cycles of ``core_rst_n`` rising.
+     - bench, every run: senders released 0 to 32 cycles late at boot;
+       ``test=core_reset``: eight resets in mid-traffic with delays from
+       0 to 32, full rate afterwards
+   * - S5
+     - serious
+     - With quarantined entries ignored by a peer-mask change, a late
+       vote completes an entry under the new mask, the ID is reused, and
+       another socket's old vote merges into the new request. A
+       configuration reset to mask 0 drops the late votes instead.
+     - Already handled: quarantined entries hold the change back (M1), so
+       late votes are judged against the mask of their request.
+     - bench ``test=mask``: change pending until the last late vote, and
+       a configuration reset with three quarantined entries
+   * - S6
+     - serious
+     - Only ``core_rst_n`` is asserted and software writes ``START``. The
+       AXI slave, on the other clock, accepts the write and answers
+       ``OKAY``, but the core is in reset and the write is lost.
+     - Fixed: the AXI4-Lite ready outputs follow the core's reset too, and
+       an access that the core reset overtakes is answered with
+       ``SLVERR`` and has no effect.
+     - bench ``test=axi``: write and read offered at every ``cfg_clk``
+       edge around a core reset, in both clock phases

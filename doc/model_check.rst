@@ -158,6 +158,11 @@ them while a third waits in its done queue. The model leaves out the
 address compare, peer-mask changes, core reset, ``START``, ``RELEASE``,
 lost votes, the address-table write, latency and throughput.
 
+The pipeline model picks the timeout operation from the present state of
+entry 0. The RTL picks it from a register loaded one cycle earlier, which
+the model leaves out, so the model could not show the stale injection of
+design review S2. The bench covers that case (``test=timeout``).
+
 Results
 -------
 
