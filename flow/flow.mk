@@ -28,7 +28,7 @@ CONSTRAINT_INPUTS := constraints/$(TOP).sdc
 FLOORPLAN_INPUTS := flow/config.mk flow/pins.tcl flow/floorplan.tcl flow/macros.tcl flow/pdn.tcl
 PLACE_INPUTS := flow/config.mk flow/scan_stitch.tcl flow/connect_supply.tcl
 CTS_INPUTS := flow/config.mk flow/layout.mk flow/pre_cts.tcl flow/post_cts.tcl constraints/$(TOP).sdc
-ROUTE_INPUTS := flow/config.mk flow/layout.mk
+ROUTE_INPUTS := flow/config.mk flow/layout.mk flow/global_route.tcl
 FINISH_INPUTS := flow/config.mk flow/layout.mk flow/final_rc.tcl
 FLOW_STAGES := synth constraints floorplan place cts route finish
 

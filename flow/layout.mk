@@ -21,5 +21,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 5
 
+# global routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SOURCE_DIR)/global_route.tcl
+
 # final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_SOURCE_DIR)/final_rc.tcl
