@@ -72,6 +72,9 @@ reason = "DLLx1 lockup latches, open while the launching clock is low"
 
 # Supply from C4 pads of 16 um on a 50 um grid for each rail, three points
 # along each M9 strap under a pad. This stands in for the quadrant's bump map.
+# VDD pads are centred at (25 + 50i, 25 + 50j) um from the die's lower-left
+# corner and VSS pads 25 um further on in both axes. A strap counts when its
+# centre line lies under a pad.
 [power]
 mode = "func"
 sources.VDD = [
