@@ -11,9 +11,9 @@ detailed routing converged too slowly to wait for.
 =========================  ===============  ===============
 Figure                     Clock tree       Global route
 =========================  ===============  ===============
-setup WNS, slow            +17.3 ps         +5.5 ps
+setup WNS, slow            +5.1 ps          +5.5 ps
 setup TNS                  0                0
-hold WNS                   (before repair)  +14.9 ps
+hold WNS                   +10.8 ps         +14.9 ps
 hold buffers               6,288            6,653
 standard cells             63,875           70,552
 cell area                  8,325 um2        8,814 um2
@@ -21,7 +21,9 @@ overflow                   n/a              0
 minutes                    12.3             15.3
 =========================  ===============  ===============
 
-Global routing used the platform's adjustment of 0.25 on every layer. It
+Slacks are after each stage's repair, in the flow mode. Global routing
+found -77.8 ps before its repair (bank 2's ``merge_claim``), and 8 resizes
+and 10 buffers recovered it. Global routing used the platform's adjustment of 0.25 on every layer. It
 loaded the lower layers and left the upper ones nearly empty::
 
     Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow

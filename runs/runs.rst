@@ -6,20 +6,24 @@ slow corner for setup and the worst corner for hold, in the flow mode,
 with the parasitics of the stage reached. Area is the standard-cell area
 with taps and without the 2,996 um2 of register files.
 
-=========  =================  =========  =======  =========  ========  =====  =========  ======================
-Run        Stage reached      WNS        TNS      Hold WNS   Overflow  DRC    Area       Commit and run
-=========  =================  =========  =======  =========  ========  =====  =========  ======================
-synth-01   synthesis          n/a        n/a      n/a        n/a       n/a    8,199 um2  1d31561, synth-01.rst
-place-01   placement          +22.4 ps   0        +8.9 ps    n/a       n/a    n/a        1d31561, place-01.rst
-place-02   placement          n/a        n/a      n/a        n/a       n/a    8,624 um2  1d31561, place-02.rst
-place-03   placement          +103.0 ps  0        +9.0 ps    n/a       n/a    8,621 um2  1d31561, place-03.rst
-place-04   placement          +32.3 ps   0        +9.0 ps    n/a       n/a    8,604 um2  1d31561, place-04.rst
-place-05   placement          +91.7 ps   0        +8.9 ps    n/a       n/a    8,011 um2  36d793b, place-05.rst
-cts-01     clock tree, trial  -54.1 ps   n/a      -165.4 ps  n/a       n/a    n/a        28c97af, cts-01.rst
-route-01   clock tree         +4.7 ps    0        +13.0 ps   n/a       n/a    8,810 um2  28c97af, route-01.rst
-route-01   global route       +6.4 ps    0        +14.9 ps   0         n/a    8,833 um2  28c97af, route-01.rst
-route-01   detailed route     n/a        n/a      n/a        0         n/a    8,833 um2  28c97af, route-01.rst
-=========  =================  =========  =======  =========  ========  =====  =========  ======================
+===========  =================  =========  =======  =========  ========  =====  =========  ======================
+Run          Stage reached      WNS        TNS      Hold WNS   Overflow  DRC    Area       Commit and run
+===========  =================  =========  =======  =========  ========  =====  =========  ======================
+synth-01     synthesis          n/a        n/a      n/a        n/a       n/a    8,199 um2  1d31561, synth-01.rst
+place-01     placement          +22.4 ps   0        +8.9 ps    n/a       n/a    n/a        1d31561, place-01.rst
+place-02     placement          n/a        n/a      n/a        n/a       n/a    8,624 um2  1d31561, place-02.rst
+place-03     placement          +103.0 ps  0        +9.0 ps    n/a       n/a    8,621 um2  1d31561, place-03.rst
+place-04     placement          +32.3 ps   0        +9.0 ps    n/a       n/a    8,604 um2  1d31561, place-04.rst
+place-05     placement          +91.7 ps   0        +8.9 ps    n/a       n/a    8,011 um2  36d793b, place-05.rst
+cts-01       clock tree, trial  -54.1 ps   n/a      -165.4 ps  n/a       n/a    n/a        28c97af, cts-01.rst
+route-01     clock tree         +4.7 ps    0        +13.0 ps   n/a       n/a    8,810 um2  28c97af, route-01.rst
+route-01     global route       +6.4 ps    0        +14.9 ps   0         n/a    8,833 um2  28c97af, route-01.rst
+route-01     detailed route     n/a        n/a      n/a        0         n/a    8,833 um2  28c97af, route-01.rst
+function-02  bench on RTL       n/a        n/a      n/a        n/a       n/a    n/a        68ed4a2, function-02.rst
+route-02     clock tree         +5.1 ps    0        +10.8 ps   n/a       n/a    8,325 um2  827971a, route-02.rst
+route-02     global route       +5.5 ps    0        +14.9 ps   0         n/a    8,814 um2  827971a, route-02.rst
+route-02     detailed route     n/a        n/a      n/a        0         2,710  8,814 um2  827971a, route-02.rst
+===========  =================  =========  =======  =========  ========  =====  =========  ======================
 
 The placement runs time ideal clocks. Route-01's detailed routing stopped
 on eight unroutable nets (``DRT-0255``) at the table RAMs' pins, with
