@@ -52,14 +52,14 @@ eight credits, the first 35 or 36 cycles after ``core_rst_n`` rises.
 =================================  ==========  ===========  ==========
 Figure                             Goal        Function 01  This run
 =================================  ==========  ===========  ==========
-allocations per 1,000 cycles       1,000        1,000       1,000
-completions per 1,000 cycles       571          571         571
-final vote to completion, cycles   8 at most    7           7
-lines covered                      90%          100%        100%
-branches covered                   90%          100%        100%
-mutants caught, all modules        26 of 30     30 of 30    30 of 30
-mutants caught, control logic      14 of 20     20 of 20    20 of 20
-simulation time of all runs        40 s         5.7 s       9.0 s
+allocations per 1,000 cycles       1,000       1,000        1,000
+completions per 1,000 cycles       571         571          571
+final vote to completion, cycles   8 at most   7            7
+lines covered                      90%         100%         100%
+branches covered                   90%         100%         100%
+mutants caught, all modules        26 of 30    30 of 30     30 of 30
+mutants caught, control logic      14 of 20    20 of 20     20 of 20
+simulation time of all runs        40 s        5.7 s        9.0 s
 =================================  ==========  ===========  ==========
 
 The bench's checks were each shown to fail on an altered copy of the bench
