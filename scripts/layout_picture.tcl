@@ -18,6 +18,7 @@ gui::set_display_controls "Misc/Instances/Blockages" visible true
 # show the routing on a routed database (PICTURE_NETS 1)
 if {[info exists ::env(PICTURE_NETS)] && $::env(PICTURE_NETS)} {
   gui::set_display_controls "Nets/*" visible true
+  gui::set_display_controls "Shape Types/Routing/*" visible true
   gui::set_display_controls "Nets/Power" visible false
   gui::set_display_controls "Nets/Ground" visible false
   gui::set_display_controls "Instances/Physical/*" visible false

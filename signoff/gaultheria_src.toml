@@ -58,11 +58,21 @@ from = ["core_rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset ports, each through a two-flop synchronizer on its own clock"
 
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "cfg_rst_n"]
-modes = ["shift"]
-reason = "test_mode takes every register reset straight from the ports, under the tester's control"
+# Bit 0 of an AXI4-Lite response is always 0, because the slave answers
+# only OKAY (0) and SLVERR (2).
+[[allow]]
+what = "constant_output"
+names = ["axil_bresp[0]", "axil_rresp[0]"]
+reason = "OKAY and SLVERR differ only in bit 1"
+
+# Address bits [1:0] are ignored, and no register has a field above bit 15.
+[[allow]]
+what = "unread_input"
+names = [
+  "axil_araddr[0]", "axil_araddr[1]", "axil_awaddr[0]", "axil_awaddr[1]", "axil_wstrb[2]", "axil_wstrb[3]",
+  "axil_wdata[16]", "axil_wdata[17]", "axil_wdata[18]", "axil_wdata[19]", "axil_wdata[20]", "axil_wdata[21]", "axil_wdata[22]", "axil_wdata[23]", "axil_wdata[24]", "axil_wdata[25]", "axil_wdata[26]", "axil_wdata[27]", "axil_wdata[28]", "axil_wdata[29]", "axil_wdata[30]", "axil_wdata[31]",
+]
+reason = "word-aligned registers whose fields all lie in bits 15 to 0"
 
 # lockup latches where a chain passes between the clocks
 [[allow]]
