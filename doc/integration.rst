@@ -27,11 +27,18 @@ Resets
 Reset           Requirement
 =============== ==============================================================
 ``core_rst_n``  The four link senders must clear their credit counters on the
-                same reset. After the reset the block returns eight credits
-                per link, one per cycle.
+                same reset and be out of reset within 32 ``core_clk`` cycles
+                of ``core_rst_n`` rising at the block. The block returns
+                eight credits per link, one per cycle, from 35 cycles after
+                the rise.
 ``cfg_rst_n``   The AXI4-Lite master must share this reset, because the slave
                 drops every transfer in flight when it is reset.
 =============== ==============================================================
+
+The AXI4-Lite slave also accepts nothing while the core is in reset, and
+answers ``SLVERR`` to an access that a core reset overtakes. Software that
+gets ``SLVERR`` from a mapped register around a core reset should wait for
+the reset to end and repeat the access.
 
 After a core reset the intake stays closed until software writes
 ``CONTROL.START``. Software should write ``PEER_MASK`` and ``TIMEOUT`` first

@@ -23,10 +23,29 @@ function-02  bench on RTL       n/a        n/a      n/a        n/a       n/a    
 route-02     clock tree         +5.1 ps    0        +10.8 ps   n/a       n/a    8,325 um2  827971a, route-02.rst
 route-02     global route       +5.5 ps    0        +14.9 ps   0         n/a    8,814 um2  827971a, route-02.rst
 route-02     detailed route     n/a        n/a      n/a        0         2,710  8,814 um2  827971a, route-02.rst
+route-03     placement          +99.5 ps   0        -2.5 ps    n/a       n/a    8,052 um2  9b74a28, route-03.rst
+route-03     global route       +6.7 ps    0        +15.0 ps   0         n/a    8,840 um2  9b74a28, route-03.rst
+route-03     GDS                +2.5 ps    0        +2.7 ps    0         0      8,840 um2  9b74a28, route-03.rst
+signoff-01   sign-off           +2.5 ps    0        +5.9 ps    0         0      8,725 um2  e4e0d1a, signoff-01.rst
 ===========  =================  =========  =======  =========  ========  =====  =========  ======================
 
-The placement runs time ideal clocks. Route-01's detailed routing stopped
+The placement runs time ideal clocks, and route-03's placement row too.
+Route-03's GDS row gives the flow's final report, and signoff-01 gives
+``signoff``'s own timing of the same database at every corner, with
+``signoff``'s DRC count (the flow's detailed router also ended with 0)
+and its cell area, which leaves the taps out.
+
+Route-01's detailed routing stopped
 on eight unroutable nets (``DRT-0255``) at the table RAMs' pins, with
 10,043 violations open in its first pass. The clock tree trial of cts-01 is
 before timing repair, on the database of place-04. Runs from cts-01 on use
 the flow scripts as they stand on top of commit 28c97af.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 62896dc, the RTL of route 03 and signoff-01.
+Its netlist has 57,851 cells with 8,740 flops, and the routed block has
+70,299 standard cells and 12 register files on a die of 204.120 x 113.400
+um. A later RTL change needs a reason from a report, a review or a failing
+test, given in its commit message.
