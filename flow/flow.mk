@@ -58,7 +58,8 @@ FLOW_STAGES := synth constraints floorplan place cts route eco finish
 
 # Rewrite a stage's stamp only when the hash of its inputs changes, so that
 # stages follow content, not dates. A fresh checkout has no stamps and
-# builds everything.
+# builds everything. Each make writes its own temporary file, since the two
+# revisions' makes may hash the same variant at once.
 .PHONY: flow-hashes
 flow-hashes:
 	@mkdir -p $(FLOW_STAMPS)
@@ -73,10 +74,11 @@ flow-hashes:
 	    eco) inputs="$(ECO_INPUTS)" ;; \
 	    finish) inputs="$(FINISH_INPUTS)" ;; \
 	  esac; \
-	  { sha256sum $$inputs && echo "$(strip $(FLOW_DONT_USE) $(REV_SETTINGS))"; } > $(FLOW_STAMPS)/$$stage.new || exit 1; \
-	  cmp -s $(FLOW_STAMPS)/$$stage.new $(FLOW_STAMPS)/$$stage.sha \
-	    && rm $(FLOW_STAMPS)/$$stage.new \
-	    || { echo "flow: $$stage inputs changed"; mv $(FLOW_STAMPS)/$$stage.new $(FLOW_STAMPS)/$$stage.sha; }; \
+	  new=$(FLOW_STAMPS)/$$stage.new.$$$$; \
+	  { sha256sum $$inputs && echo "$(strip $(FLOW_DONT_USE) $(REV_SETTINGS))"; } > $$new || exit 1; \
+	  cmp -s $$new $(FLOW_STAMPS)/$$stage.sha \
+	    && rm $$new \
+	    || { echo "flow: $$stage inputs changed"; mv $$new $(FLOW_STAMPS)/$$stage.sha; }; \
 	done
 
 $(addprefix $(FLOW_STAMPS)/,$(addsuffix .sha,$(FLOW_STAGES))): flow-hashes
@@ -276,11 +278,11 @@ check-final: $(FLOW_RESULTS)/6_final.odb
 # The design is flat, so signoff's own timing is the flat timing. The
 # starting utilization is the one that place-gp checks. Simulations that
 # run on the final netlist are added to SIGNOFF_SIMULATIONS, as targets.
-# `make signoff` builds and judges each revision in SIGNOFF_REVISIONS in
-# turn, and fails if any fails. Revision B joins the default once its flow
-# has been routed once.
+# `make signoff` builds and judges each revision in SIGNOFF_REVISIONS, both
+# side by side as scripts/signoff_revisions.sh describes, and fails if any
+# fails.
 SIGNOFF_SIMULATIONS ?=
-SIGNOFF_REVISIONS ?= a
+SIGNOFF_REVISIONS ?= a b
 REV_CONFIG := signoff/$(TOP)$(if $(filter b,$(REV)),_b).toml
 .PHONY: signoff-revision
 signoff-revision: $(FLOW_RESULTS)/6_final.gds
@@ -294,11 +296,7 @@ signoff-revision: $(FLOW_RESULTS)/6_final.gds
 	exit $$status
 
 signoff:
-	@status=0; \
-	for revision in $(SIGNOFF_REVISIONS); do \
-	  $(MAKE) --no-print-directory REV=$$revision signoff-revision || status=1; \
-	done; \
-	exit $$status
+	scripts/signoff_revisions.sh $(SIGNOFF_REVISIONS)
 
 # hand-off views of the final database, a folder for each revision
 VIEW_DIR = $(CURDIR)/build/views/$(REV)
@@ -320,3 +318,30 @@ views:
 	for revision in $(SIGNOFF_REVISIONS); do \
 	  $(MAKE) --no-print-directory REV=$$revision views-revision || exit 1; \
 	done
+	$(MAKE) --no-print-directory views-check
+
+# Each Liberty view must load in OpenSTA and give the block's cell with its
+# pins, and the two LEF abstracts must put every signal pin at the same place
+# on the same edge (scripts/compare_pins.py). views-check-bad moves one pin
+# in a copy of revision B's LEF and expects the comparison to fail.
+VIEWS_A := $(CURDIR)/build/views/a
+VIEWS_B := $(CURDIR)/build/views/b
+.PHONY: views-check views-check-bad
+views-check:
+	@for lib in $(wildcard build/views/*/$(TOP).*.lib); do \
+	  echo "read_liberty $$lib; set cell [get_lib_cells */$(TOP)]; \
+	    if {[llength $$cell] != 1} { puts \"no cell $(TOP) in $$lib\"; exit 1 }; \
+	    puts \"$$lib: [get_full_name \$$cell], [llength [get_lib_pins */$(TOP)/*]] pins\"; exit 0" \
+	    | sta -no_init -no_splash -exit 2>&1 | tee build/views/liberty_check.log | grep -q "pins$$" \
+	    || { echo "views-check: $$lib does not load"; cat build/views/liberty_check.log; exit 1; }; \
+	  tail -n 1 build/views/liberty_check.log; \
+	done
+	@test -n "$(wildcard build/views/*/$(TOP).*.lib)" || { echo "views-check: no Liberty views"; exit 1; }
+	python3 scripts/compare_pins.py $(VIEWS_A)/$(TOP).lef $(VIEWS_B)/$(TOP).lef
+
+views-check-bad:
+	awk '/^  PIN / { pin++ } pin == 1 && $$1 == "RECT" && !done { $$2 = $$2 + 0.216; $$4 = $$4 + 0.216; done = 1 } { print }' \
+	  $(VIEWS_B)/$(TOP).lef > build/views/moved_pin.lef
+	@if python3 scripts/compare_pins.py $(VIEWS_A)/$(TOP).lef build/views/moved_pin.lef; then \
+	  echo "views-check-bad: the comparison passed a moved pin"; exit 1; fi
+	@echo "views-check-bad: the comparison failed the moved pin as expected"

@@ -126,6 +126,131 @@ dict for {inst_name pins} $pins_of {
 }
 global_connect
 
+# shorten long clock leaves
+# The tree builder leaves some leaf drivers at an H-tree branch point far
+# from their registers: one BUFx8 of bank 4's merge clock sat 38 um east of
+# its 16 registers, which lie within 9 um of each other, and routed leaves
+# of this kind reached 82 ps of clock slew at the slow corner (79 ps at TT,
+# against 60) where the placement estimate read 51. Other leaves of gated
+# subtrees have few registers spread over up to 68 um. For each leaf net
+# whose half perimeter, driver included, exceeds CLOCK_SPLIT_HPWL (um):
+#   - if its loads alone span more than the limit, its driver gets a clone on
+#     the same input net, the loads are halved along the longer side, and
+#     each driver moves to the centre of its half;
+#   - otherwise the driver moves to the centre of its loads.
+# A leaf is a net with at least one register; its other loads, such as the
+# inverters of falling-edge registers, are shared alike. The level count is
+# unchanged. The drivers are legalized at once, while the area around them
+# still has room, and the distance that legalizing moved each is printed.
+proc split_long_leaves {limit_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set limit [expr {$limit_um * $dbu}]
+  set targets {}
+  set split 0
+  set moved 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set sinks {}
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set driver [$iterm getInst]
+      } else {
+        lappend sinks $iterm
+        if {[string match *DFF* [$master getName]] || [string match SDF* [$master getName]]} {
+          set leaf 1
+        }
+      }
+    }
+    if {!$leaf || $driver eq "" || [llength $sinks] < 4
+        || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    set points {}
+    foreach iterm $sinks {
+      lassign [centre [[$iterm getInst] getBBox]] x y
+      lappend points [list $x $y $iterm]
+    }
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    lassign [centre [$driver getBBox]] driver_x driver_y
+    lappend xs $driver_x
+    lappend ys $driver_y
+    set net_span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$net_span <= $limit} {
+      continue
+    }
+    if {$width + $height <= $limit} {
+      # move the driver to its loads
+      set count [llength $points]
+      set x [expr {round([::tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / double($count))}]
+      set y [expr {round([::tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double($count))}]
+      set master [$driver getMaster]
+      $driver setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+      $driver setPlacementStatus PLACED
+      lappend targets [list $driver $x $y $count]
+      incr moved
+      puts [format "Move %s: %d loads within %.1f um, driver %.1f um from their centre." [$net getName] $count \
+        [expr {double($width + $height) / $dbu}] [expr {double(abs($driver_x - $x) + abs($driver_y - $y)) / $dbu}]]
+      continue
+    }
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set points [lsort -integer -index $axis $points]
+    set half [expr {[llength $points] / 2}]
+    set groups [list [lrange $points 0 [expr {$half - 1}]] [lrange $points $half end]]
+    incr ::clock_splits
+    set clone [odb::dbInst_create $block [$driver getMaster] "clock_split_$::clock_splits"]
+    set clone_net [odb::dbNet_create $block "clock_split_net_$::clock_splits"]
+    $clone_net setSigType CLOCK
+    [$clone findITerm A] connect [[$driver findITerm A] getNet]
+    [$clone findITerm Y] connect $clone_net
+    foreach point [lindex $groups 1] {
+      set iterm [lindex $point 2]
+      $iterm disconnect
+      $iterm connect $clone_net
+    }
+    foreach inst [list $driver $clone] group $groups {
+      set count [llength $group]
+      set x [expr {round([::tcl::mathop::+ {*}[lmap point $group {lindex $point 0}]] / double($count))}]
+      set y [expr {round([::tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / double($count))}]
+      set master [$inst getMaster]
+      $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+      $inst setPlacementStatus PLACED
+      lappend targets [list $inst $x $y $count]
+    }
+    incr split
+    puts [format "Split %s: %d loads over %.1f um." [$net getName] [llength $points] \
+      [expr {double($width + $height) / $dbu}]]
+  }
+  global_connect
+  detailed_placement
+  foreach target $targets {
+    lassign $target inst x y count
+    lassign [centre [$inst getBBox]] placed_x placed_y
+    puts [format "  %-60s %2d loads, legalized %.2f um from their centre" [$inst getName] $count \
+      [expr {double(abs($placed_x - $x) + abs($placed_y - $y)) / $dbu}]]
+  }
+  return [list $split $moved]
+}
+# A half can still be longer than the limit, so the step repeats, at most
+# three times.
+set ::clock_splits 0
+for {set pass 1} {$pass <= 3} {incr pass} {
+  lassign [split_long_leaves $::env(CLOCK_SPLIT_HPWL)] split moved
+  puts "Pass $pass: split $split and moved the driver of $moved clock leaves longer than $::env(CLOCK_SPLIT_HPWL) um."
+  if {$split + $moved == 0} {
+    break
+  }
+}
+
 # time with the built tree
 set ::clock_tree_built 1
 source $::env(TREE_SDC_FILE)

@@ -100,8 +100,8 @@ The project needs these tools, as installed on the build machine:
 | `make place` | the flow through detailed placement (add `REV=b` for revision B, here and below) |
 | `make gds` | the flow to GDS, a database saved after each stage, with the post-route ECO between detailed routing and fill |
 | `make feed-points` | writes the feed points under the stand-in bump map from the floorplan's M9 straps into the sign-off configuration (`make feed-points-check` compares them) |
-| `make signoff` | for each revision in `SIGNOFF_REVISIONS` (revision A until revision B has been routed once): the flow to GDS, the own checks, then the full `signoff` run |
-| `make views` | the hand-off views in `build/views/REV/`: GDS, LEF abstract, netlist, SDC, and SPEF and Liberty for the slow and the fast corner, each corner in its own session from an SDC without a driving cell |
+| `make signoff` | for both revisions (`SIGNOFF_REVISIONS`, default `a b`): the flow to GDS, the own checks, then the full `signoff` run; the two revisions run side by side as `scripts/signoff_revisions.sh` describes, with revision B's detailed routing after revision A's |
+| `make views` | the hand-off views in `build/views/REV/`: GDS, LEF abstract, netlist, SDC, and SPEF and Liberty for the slow and the fast corner, each corner in its own session from an SDC without a driving cell; then `make views-check`, which loads each Liberty view in OpenSTA and compares the two LEF abstracts' signal pins (`scripts/compare_pins.py`) |
 | `make check-floorplan` | the floorplan and scan targets on the placed database |
 | `make early` | `signoff --early` on the placed database |
 | `make scan-shift` | traces every scan chain against the chain file and shifts through it |
@@ -110,8 +110,9 @@ The project needs these tools, as installed on the build machine:
 Each own check has a target that runs it on a deliberately broken input and
 passes only when the check fails there: `make four-state-bad`,
 `make check-floorplan-bad`, `make feed-points-bad` (one feed point moved),
-`make scan-shift-bad` (a flop moved between chains) and `make
-scan-order-bad` (two flops swapped in a chain).
+`make scan-shift-bad` (a flop moved between chains), `make
+scan-order-bad` (two flops swapped in a chain) and `make views-check-bad`
+(one pin moved in a copy of revision B's LEF).
 
 `make ci` runs the function checks (lock, design, bench, coverage and
 mutants) beside the flow through global placement, then the floorplan
