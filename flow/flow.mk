@@ -339,6 +339,12 @@ views-check:
 	@test -n "$(wildcard build/views/*/$(TOP).*.lib)" || { echo "views-check: no Liberty views"; exit 1; }
 	python3 scripts/compare_pins.py $(VIEWS_A)/$(TOP).lef $(VIEWS_B)/$(TOP).lef
 
+# The signal pin list in doc/pins.csv, from revision A's LEF abstract. The
+# views check shows that revision B's pins are the same.
+.PHONY: pin-list
+pin-list:
+	python3 scripts/pin_list.py $(VIEWS_A)/$(TOP).lef doc/pins.csv
+
 views-check-bad:
 	awk '/^  PIN / { pin++ } pin == 1 && $$1 == "RECT" && !done { $$2 = $$2 + 0.216; $$4 = $$4 + 0.216; done = 1 } { print }' \
 	  $(VIEWS_B)/$(TOP).lef > build/views/moved_pin.lef
