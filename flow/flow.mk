@@ -1,6 +1,8 @@
 # Gaultheria-SRC flow targets
 
-FLOW_HOME ?= /opt/orfs/flow
+# OpenROAD-flow-scripts. Exported, since the own simulations read the
+# platform's cell models from it.
+export FLOW_HOME ?= /opt/orfs/flow
 FLOW_WORK := $(CURDIR)/build/flow
 
 # revisions
