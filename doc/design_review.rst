@@ -246,7 +246,10 @@ width, the east band and the drop with fewer feed points.
        bank 0 to about 238 um.
      - Not changed: the placer puts them, and timing after the clock
        tree and global routing judges the result.
-     - revision B's placement, clock tree and global route timing
+     - revision B's placement, clock tree and global route timing:
+       route 05 read setup +7.9 ps at global routing and -26.3 ps on the
+       routed database, +13.0 ps after the ECO's Vt swaps; ``signoff``
+       timing on revision B is still to run
    * - B4
      - minor
      - About 266 nets may cross table RAM 0 on M6 if the read
@@ -254,7 +257,8 @@ width, the east band and the drop with fewer feed points.
        tracks.
      - Not changed: revision A routed the same crossing without
        overflow.
-     - revision B's global route overflow
+     - revision B's global route overflow: none in route 05, and 0
+       markers after detailed routing
    * - B5
      - minor
      - Revision A's chain order in revision B's placement stretches the

@@ -36,6 +36,16 @@ route-04     detailed route     +28.8 ps   0        +10.0 ps   0         0      
 route-04     ECO, GDS           +28.8 ps   0        +12.1 ps   0         0       8,820 um2  a026a30, route-04.rst
 signoff-02   sign-off           +28.8 ps   0        +10.6 ps   0         17,359  8,705 um2  a026a30, signoff-02.rst
 signoff-03   sign-off           +28.8 ps   0        +10.6 ps   0         0       8,705 um2  5da963a, signoff-03.rst
+cts-03       clock tree, trial  +42.1 ps   0        +14.1 ps   n/a       n/a     n/a        b9bf218, cts-03.rst
+route-05 A   clock tree         +42.1 ps   0        +14.1 ps   n/a       n/a     n/a        b9bf218, route-05.rst
+route-05 A   global route       +13.8 ps   0        +15.0 ps   0         n/a     n/a        b9bf218, route-05.rst
+route-05 A   ECO, GDS           +21.5 ps   0        +11.1 ps   0         0       n/a        b9bf218, route-05.rst
+signoff-04   sign-off           +28.5 ps   0        +10.8 ps   0         0       8,720 um2  b9bf218, signoff-04.rst
+signoff-04b  sign-off           +28.5 ps   0        +10.8 ps   0         0       8,720 um2  63d84ab, signoff-04.rst
+route-05 B   clock tree         +15.2 ps   0        +13.7 ps   n/a       n/a     n/a        b9bf218, route-05.rst
+route-05 B   global route       +7.9 ps    0        +14.5 ps   0         n/a     n/a        b9bf218, route-05.rst
+route-05 B   detailed route     -26.3 ps   n/a      +9.1 ps    0         0       n/a        b9bf218, route-05.rst
+route-05 B   ECO                +13.0 ps   0        +8.1 ps    0         n/a     n/a        b9bf218, route-05.rst
 ===========  =================  =========  =======  =========  ========  ======  =========  ======================
 
 The placement runs time ideal clocks, and route-03's placement row too.
@@ -43,6 +53,12 @@ Route-03's GDS row gives the flow's final report, and signoff-01 gives
 ``signoff``'s own timing of the same database at every corner, with
 ``signoff``'s DRC count (the flow's detailed router also ended with 0)
 and its cell area, which leaves the taps out.
+
+Route 05 is one ``make signoff`` that built both revisions from a clean
+clone; its revision B rows are the ECO's own readings, and the run was
+stopped before revision B's fill, final report and sign-off. Sign-off
+04b judged route 05's revision A database again after the pending rows
+were removed.
 
 Cts-02 and route-b-01 are the exploratory builds of revisions A and B on
 one machine, stopped after global routing. Grid-01 is a static drop

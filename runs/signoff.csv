@@ -3,16 +3,16 @@ gaultheria_src,bench_alloc_per_kcycle,1000
 gaultheria_src,bench_cpl_per_kcycle,571
 gaultheria_src,bench_cycles,9160
 gaultheria_src,bench_vote_to_cpl_cycles,7
-gaultheria_src,cell_area_um2,8705.28
+gaultheria_src,cell_area_um2,8719.83
 gaultheria_src,core_area_um2,22466
 gaultheria_src,die_area_um2,23147.2
 gaultheria_src,excepted_endpoints,4958
 gaultheria_src,exceptions,8
-gaultheria_src,hold_slack_ns,0.010554
+gaultheria_src,hold_slack_ns,0.010839
 gaultheria_src,max_delays_ns,13.75
 gaultheria_src,period_ns,1.25
-gaultheria_src,power_mw,99.6377
-gaultheria_src,setup_slack_ns,0.02881
+gaultheria_src,power_mw,99.7269
+gaultheria_src,setup_slack_ns,0.028482
 gaultheria_src,synth_cells,57566
 gaultheria_src,timed_endpoints,36359
-gaultheria_src,wire_length_um,409346
+gaultheria_src,wire_length_um,409827

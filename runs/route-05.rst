@@ -1,0 +1,107 @@
+Route 05: both revisions from a clean clone, in one make signoff
+================================================================
+
+``make signoff SIGNOFF_ARGS=--record`` ran in a fresh clone of commit
+b9bf218 with an empty build folder and an empty HOME, on the flow's pinned
+thread counts (8, and 12 for detailed routing). It built revision A
+through global placement, then revision A's clock tree, routing, ECO and
+sign-off beside revision B's placement, clock tree and global routing.
+Revision B's detailed routing started when revision A's ended
+(``scripts/signoff_revisions.sh``). The run started at 19:01.
+
+Revision A
+----------
+
+=====================  ==========  ================
+Stage                  Elapsed     Peak memory
+=====================  ==========  ================
+synthesis              7:05        0.8 GB
+floorplan and grid     3:37        1.0 GB
+global placement       10:10       1.7 GB
+resizing, legalizing   7:53        1.4 GB
+clock tree             10:19       1.8 GB
+global routing         12:21       2.6 GB
+detailed routing       1:32:43     26.5 GB
+ECO, fill, final, GDS  16:30       2.8 GB
+=====================  ==========  ================
+
+From revision A's global placement to the end of its detailed routing,
+the branch took 7,481 s, with revision B's placement and global routing
+beside it for the first 54 minutes.
+
+The clock tree step split 46, 33 and 10 long leaves in its three passes
+and moved the driver of 5 leaves to their registers, as in the trial of
+``runs/cts-03.rst``, and hold repair inserted 4,365 delay cells. After
+repair the tree read setup +42.1 ps and hold +14.1 ps with placement
+parasitics, and global routing +13.8 ps and +15.0 ps, with no overflow::
+
+    M2  50.74%   M3  38.65%   M4  36.71%   M5  8.09%   M6  18.00%   M7  0.26%
+
+Detailed routing needed five passes::
+
+    19529  2511  1905  38  0
+
+The ECO found 19 hold endpoints under the 13 ps target and none for
+setup, and made 17 swaps to slower flavours::
+
+    eco: routed         slow  setup   21.50 ps  hold   31.04 ps
+    eco: routed         fast  setup  285.35 ps  hold    9.95 ps
+    eco: hold vt: 19 endpoints worked, 17 cells changed
+    eco: after ECO      fast  setup  285.38 ps  hold   11.11 ps
+    eco: 0 path groups below 10.0 ps after the swaps, sizing and buffering off
+
+Revision A's sign-off then ran beside revision B's detailed routing, with
+4 threads.
+
+Revision B
+----------
+
+=====================  ==========  ================
+Stage                  Elapsed     Peak memory
+=====================  ==========  ================
+floorplan and grid     3:11        1.0 GB
+global placement       8:44        1.7 GB
+resizing, legalizing   8:15        1.3 GB
+clock tree             9:37        1.8 GB
+global routing         21:39       2.6 GB
+detailed routing       2:21:47     26.4 GB
+=====================  ==========  ================
+
+Revision B's branch shared the machine with revision A's clock tree,
+routing and sign-off, so its stage times are longer than alone. Its
+placement, clock tree and global routing took 3,264 s in all.
+
+The clock tree step split 39, 27 and 8 leaves and moved 4 drivers; hold
+repair inserted 4,026 delay cells, and the tree read setup +15.2 ps and
+hold +13.7 ps. Global routing ended at setup +7.9 ps and hold +14.5 ps,
+with no overflow, but fuller lower layers than revision A::
+
+    M2  58.50%   M3  46.48%   M4  44.45%   M5  13.83%   M6  24.83%   M7  1.07%
+
+Detailed routing started when revision A's ended and needed eleven
+passes::
+
+    21262  3280  2270  51  8  6  6  1  1  1  0
+
+The routed database read -26.3 ps of setup at the slow corner, against
++7.9 ps at global routing, and 35 drivers of nets over the slew limit of
+the flow's constraints. The ECO swapped 8 of those drivers, 2 cells for
+setup and 13 for hold::
+
+    eco: routed         slow  setup  -26.26 ps  hold   33.93 ps
+    eco: routed         fast  setup  308.75 ps  hold    9.06 ps
+    eco: slew: 35 drivers of violating nets, 8 swapped
+    eco: Vt swaps       slow  setup   13.03 ps  hold   23.93 ps
+    eco: Vt swaps       fast  setup  313.36 ps  hold    8.12 ps
+    eco: 1 path groups below 10.0 ps after the swaps, sizing and buffering off
+
+Hold at the fast corner fell to +8.1 ps in the flow's view, under the
++10 ps aim, and sizing and buffering, which would act below 10 ps, are off
+by default (``ECO_RESIZE``). The other 27 drivers over the flow's slew
+limit were already at their fastest flavour or would have cost hold.
+
+The run was stopped during revision B's fill and final report, at about
+00:25, because the session's landing ends every run. Revision B has
+therefore not been judged by ``signoff`` yet, and ``make views`` has
+built revision A's views only.
+

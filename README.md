@@ -14,12 +14,17 @@ B gives up 7% of the width at the east edge (189.810 x 113.400 um) and
 keeps revision A's netlist, constraints, chain order and west, north and
 south pins.
 
+Release 1.0 is not declared yet. Revision A is signed off (SIGNOFF PASS,
+sign-off 04b on route 05's database). Revision B is routed in the same
+run, but its sign-off and its hand-off views have not run; see *Status*
+below.
+
 ![Routed layout of revision A](runs/route.png)
 
-Revision A after detailed routing (route 04, commit 31f074c): the eight record RAMs in
-back-to-back pairs across the north, the 19 x 19 um keep-out at 40% of
-revision A's width on the centerline, and the four address-table RAMs in
-the south-east.
+Revision A after detailed routing (route 05, commit b9bf218): the eight
+record RAMs in back-to-back pairs across the north, the 19 x 19 um
+keep-out at 40% of revision A's width on the centerline, and the four
+address-table RAMs in the south-east.
 
 ![Placed layout of revision B](runs/place_b.png)
 
@@ -28,44 +33,70 @@ closed up behind the first.
 
 ## Targets and results
 
-Revision A's figures come from sign-off 03: the routed database of route
-04 (a clean clone of commit 31f074c) after the ECO of commit 5da963a,
-judged by `signoff` (run `runs/signoff-03.rst`). Revision B has been
-built through global routing (route B 01, commit 7d9e514).
+Both revisions come from route 05: one `make signoff` in a fresh clone of
+commit b9bf218 with an empty build folder, which built both revisions side
+by side (`runs/route-05.rst`). Revision A's figures are `signoff`'s, from
+sign-offs 04 and 04b (`runs/signoff-04.rst`). Revision B's are the flow's,
+from its routed database after the ECO, because the run was stopped
+before revision B's sign-off; its floorplan check was run by hand on the
+run's placed database.
 
-| Target | Specification | Revision A | Revision B | Run, commit |
+| Target | Specification | Revision A | Revision B | Run |
 |---|---|---|---|---|
-| allocations per 1,000 cycles | at least 1,000 | 1,000 | same netlist | signoff-03, 5da963a |
-| completions per 1,000 cycles | at least 571 | 571 | same netlist | signoff-03, 5da963a |
-| final vote to completion | at most 8 cycles | 7 cycles | same netlist | signoff-03, 5da963a |
-| RTL lines and branches covered | at least 90% | 100%, 100% | same RTL | signoff-03, 5da963a |
-| mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | same RTL | signoff-03, 5da963a |
-| setup, 800 MHz, both modes, SS/TT/FF | met | +28.8 ps (func, SS) | +5.2 ps at global routing | signoff-03; route-b-01, 7d9e514 |
-| hold, both modes, SS/TT/FF | met | +10.6 ps (func and shift, FF) | +12.3 ps at global routing | signoff-03; route-b-01, 7d9e514 |
-| port register skew, `core_clk` | at most 62.5 ps | 38.1 ps | not routed | signoff-03, 5da963a |
-| clock slew | at most 60 ps | 78.9 ps (open) | not routed | signoff-03, 5da963a |
-| signal slew | at most 320 ps | met | not routed | signoff-03, 5da963a |
-| static IR drop | at most 3% per rail | 1.55% VDD, 1.51% VSS | estimate 1.4% VDD, 1.7% VSS | signoff-03; `runs/grid-01.rst` |
-| DRC, routing, LVS | clean | 0, 0, pass | not routed | signoff-03, 5da963a |
-| starting utilization | 50% (A), about 55% (B) | 50.0% | 53.8% | signoff-03; route-b-01 |
-| final utilization | n/a | 53.5% | n/a | signoff-03 |
-| outline | A 23,148 um2, B 93% of A | 204.120 x 113.400 um | 189.810 x 113.400 um | signoff-03; route-b-01 |
-| SLVT share of cells | at most 35% | 12.4% | 13.4% at placement | signoff-03; route-b-01 |
-| scan chains within 5% | 8 chains | 1,092 to 1,093 flops, 0.1% | same chains | signoff-03; route-b-01 |
-| hold cells at the clock tree | n/a | 4,388 (route 03: 6,403) | 4,027 | `runs/cts-02.rst` |
-| placed cells | about 50,000 | 68,310 and 12 register files | 67,885 at global routing | route-04; route-b-01 |
+| allocations per 1,000 cycles | at least 1,000 | 1,000 | same RTL and netlist | signoff-04b; route-05 |
+| completions per 1,000 cycles | at least 571 | 571 | same RTL and netlist | signoff-04b; route-05 |
+| final vote to completion | at most 8 cycles | 7 cycles | same RTL and netlist | signoff-04b; route-05 |
+| RTL lines and branches covered | at least 90% | 100%, 100% | same RTL and netlist | signoff-04b; route-05 |
+| mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | same RTL and netlist | signoff-04b; route-05 |
+| setup, 800 MHz, both modes, SS/TT/FF | met | +28.5 ps (func, SS) | +13.0 ps after the ECO (flow, SS); not judged | signoff-04b; route-05 |
+| hold, both modes, SS/TT/FF | met | +10.8 ps (func and shift, FF) | +8.1 ps after the ECO (flow, FF); not judged | signoff-04b; route-05 |
+| port register skew, `core_clk` | at most 62.5 ps | 38.7 ps | not judged | signoff-04b; route-05 |
+| clock slew | at most 60 ps | 30.6 ps | not judged | signoff-04b; route-05 |
+| signal slew | at most 320 ps | 310.7 ps | 27 drivers over the flow's limit after the ECO; not judged | signoff-04b; route-05 |
+| static IR drop | at most 3% per rail | 1.55% VDD, 1.51% VSS | estimate 1.4% VDD, 1.7% VSS (grid-01); not judged | signoff-04b; route-05 |
+| DRC, routing, LVS | clean | 0, 0, pass | 0 router markers; not judged | signoff-04b; route-05 |
+| outline | A 23,148 um2, B 93% of A (21,527 um2) | 23,147 um2 | 21,524 um2 (189.810 x 113.400 um) | signoff-04b; route-05 |
+| starting utilization | 50% (A), about 55% (B) | 50.0% | 53.8% | route-05 floorplan checks |
+| final utilization | n/a | 53.5% | not judged | route-05 floorplan checks |
+| SLVT share of cells | at most 35% | 12.4% | 13.4% at placement | route-05 floorplan checks |
+| scan chains within 5% | 8 chains | 1,092 to 1,093 flops, 0.1% | same chains, 0.1% | route-05 floorplan checks |
+| hold cells at the clock tree | n/a | 4,365 | 4,026 | route-05 |
+| pins of the kept edges | revision B as revision A | n/a | 364 of 364 signal pins with the same layer and shapes, against revision A's hand-off LEF; revision B's side is an abstract of its floorplan, since its hand-off LEF is not yet written | route-05, `scripts/compare_pins.py` |
+| placed cells | about 50,000 | 64,407 (`signoff`) | not judged | signoff-04b; route-05 |
+| power on the workload, TT | n/a | 99.7 mW | not judged | signoff-04b; route-05 |
 
-Neither revision is signed off. In sign-off 03, 26 checks passed and one
-failed: the clock slew reaches 78.9 ps at TT on 16 clock pins of bank 6's
-merge registers. A step of the clock tree that upsized slow leaf drivers
-let the legalizer move them about 30 um from their registers. The step is
-removed in commit e525b25, which has not been rebuilt, and the miss stands
-in `signoff/pending`. Sign-off 03 was not one uninterrupted `make
-signoff`: the ECO was fixed twice on the routed database of route 04 (see
-`runs/route-04.rst` and `runs/signoff-03.rst`). Revision B has not been
-routed. The netlist is larger than the plan estimated (see *Gaultheria-SRC
-specification*, section Size). Paths through the register files rest on
-their typical-only timing views, so their figures are estimates.
+## Status
+
+**Revision A is signed off.** Route 05's own verdict for revision A was
+SIGNOFF FAIL, with every measured item passing: the clocks check failed
+only because `signoff/pending` still listed the clock slew that the run
+had fixed (78.9 ps in sign-off 03, 30.6 ps now). Commit 63d84ab removes
+those rows, and the same final database, judged again from that commit,
+gave SIGNOFF PASS with 27 checks passed (sign-off 04b). The run's
+four-state and scan shift simulations stopped because the run's stripped
+environment had no `FLOW_HOME`, which the Makefile did not export (fixed in
+commit 4cdc72d); both passed when run again on the same final database.
+So revision A's PASS is not from one uninterrupted `make signoff`.
+
+Revision A's margins: setup +28.5 ps (SS), hold +10.8 ps (FF), clock
+slew 30.6 of 60 ps, port skew 38.7 of 62.5 ps, IR drop 1.55% of 3%, and
+signal slew 310.7 of 320 ps, the thinnest.
+
+**Revision B is open.** It was placed, routed (0 router markers after
+eleven passes) and given its ECO in route 05, but the run was stopped
+before its sign-off, because the session's landing ends every run. Its
+routed setup was -26.3 ps at the slow corner before the ECO's Vt swaps and
++13.0 ps after them, and its hold at the fast corner +8.1 ps in the flow's
+view, under the +10 ps aim. Its sign-off, its hand-off views and the pin
+comparison of the two hand-off LEFs are still to run. Revision A's
+hand-off LEF against an abstract of revision B's floorplan from the same
+run gives 364 of 364 signal pins with the same layer and shapes on the
+same edge (`scripts/compare_pins.py`).
+
+`signoff/pending` is empty. The netlist is larger than the plan estimated
+(see *Gaultheria-SRC specification*, section Size). Paths through the
+register files rest on their typical-only timing views, so their figures
+are estimates.
 
 ## RTL freeze
 
@@ -102,6 +133,7 @@ The project needs these tools, as installed on the build machine:
 | `make feed-points` | writes the feed points under the stand-in bump map from the floorplan's M9 straps into the sign-off configuration (`make feed-points-check` compares them) |
 | `make signoff` | for both revisions (`SIGNOFF_REVISIONS`, default `a b`): the flow to GDS, the own checks, then the full `signoff` run; the two revisions run side by side as `scripts/signoff_revisions.sh` describes, with revision B's detailed routing after revision A's |
 | `make views` | the hand-off views in `build/views/REV/`: GDS, LEF abstract, netlist, SDC, and SPEF and Liberty for the slow and the fast corner, each corner in its own session from an SDC without a driving cell; then `make views-check`, which loads each Liberty view in OpenSTA and compares the two LEF abstracts' signal pins (`scripts/compare_pins.py`) |
+| `make pin-list` | writes `doc/pins.csv`, the signal pin list, from revision A's LEF abstract in `build/views/a` |
 | `make check-floorplan` | the floorplan and scan targets on the placed database |
 | `make early` | `signoff --early` on the placed database |
 | `make scan-shift` | traces every scan chain against the chain file and shifts through it |
@@ -124,13 +156,16 @@ Synthesis (7.6 minutes on one thread), the floorplan (4 minutes) and global
 placement bound it; the function checks finish beside them.
 
 The flow's thread counts are pinned in `flow/flow.mk`: 8 for every stage
-and 12 for detailed routing, which needs about 25 GB. Results repeat
-exactly only at a fixed count. Route 04 took 7:54 for synthesis,
-3:08 for the floorplan, 18:58 for placement, 11:58 for the clock tree,
-15:55 for global routing and 1:42:21 for detailed routing (26.7 GB peak),
-then about 20 minutes for the ECO, fill and the final report. Revision B's
-detailed routing needs about the same memory, so the two revisions'
-detailed routing must not overlap on a 48 GB machine.
+and 12 for detailed routing, which needs about 26 GB. Results repeat
+exactly only at a fixed count. In route 05, revision A took 7:05 for
+synthesis, 3:37 for the floorplan, 18:03 for placement, 10:19 for the
+clock tree, 12:21 for global routing and 1:32:43 for detailed routing
+(26.5 GB peak), then 16:30 for the ECO, fill, the final report and the GDS,
+and its `signoff` run 58 minutes at 4 threads (9.1 GB peak). Revision B's
+detailed routing took 2:21:47 (26.4 GB peak) and started when revision
+A's ended, so that the two never overlap on the 47 GB machine. Revision
+B's routing ended 4 hours 50 minutes after the start; with its ECO, final
+stages and `signoff` run the whole `make signoff` takes about 6 hours.
 
 ## Repository
 
