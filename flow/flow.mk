@@ -330,15 +330,13 @@ VIEWS_A := $(CURDIR)/build/views/a
 VIEWS_B := $(CURDIR)/build/views/b
 .PHONY: views-check views-check-bad
 views-check:
-	@for lib in $(wildcard build/views/*/$(TOP).*.lib); do \
-	  echo "read_liberty $$lib; set cell [get_lib_cells */$(TOP)]; \
-	    if {[llength $$cell] != 1} { puts \"no cell $(TOP) in $$lib\"; exit 1 }; \
-	    puts \"$$lib: [get_full_name \$$cell], [llength [get_lib_pins */$(TOP)/*]] pins\"; exit 0" \
-	    | sta -no_init -no_splash -exit 2>&1 | tee build/views/liberty_check.log | grep -q "pins$$" \
-	    || { echo "views-check: $$lib does not load"; cat build/views/liberty_check.log; exit 1; }; \
-	  tail -n 1 build/views/liberty_check.log; \
+	@libs="$(wildcard build/views/*/$(TOP).*.lib)"; \
+	test -n "$$libs" || { echo "views-check: no Liberty views"; exit 1; }; \
+	for lib in $$libs; do \
+	  LIBERTY_FILE=$$lib sta -no_init -no_splash -exit scripts/check_liberty.tcl > build/views/liberty_check.log 2>&1; \
+	  grep '^PASS\|^FAIL' build/views/liberty_check.log || cat build/views/liberty_check.log; \
+	  grep -q '^PASS' build/views/liberty_check.log || { echo "views-check: $$lib does not load"; exit 1; }; \
 	done
-	@test -n "$(wildcard build/views/*/$(TOP).*.lib)" || { echo "views-check: no Liberty views"; exit 1; }
 	python3 scripts/compare_pins.py $(VIEWS_A)/$(TOP).lef $(VIEWS_B)/$(TOP).lef
 
 # The signal pin list in doc/pins.csv, from revision A's LEF abstract. The

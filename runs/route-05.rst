@@ -100,8 +100,43 @@ Hold at the fast corner fell to +8.1 ps in the flow's view, under the
 by default (``ECO_RESIZE``). The other 27 drivers over the flow's slew
 limit were already at their fastest flavour or would have cost hold.
 
-The run was stopped during revision B's fill and final report, at about
-00:25, because the session's landing ends every run. Revision B has
-therefore not been judged by ``signoff`` yet, and ``make views`` has
-built revision A's views only.
+The ECO's list held 21 swaps, which were made on a fresh copy of the
+routed database. Fill, the final report and the GDS followed; revision
+B's branch reached its GDS 9,531 s after revision A's global placement
+ended, at 00:10. Its sign-off had just started when the run was stopped
+at about 00:25, because the session's landing ends every run. Revision B
+has therefore not been judged by ``signoff`` yet. Its hand-off views were
+written from its final database in a clone of commit 63d84ab whose
+``build`` folder is route 05's.
+
+Hand-off views
+--------------
+
+``make views`` for each revision, then ``make views-check``, in the clone
+of commit 63d84ab on route 05's build folder (revision A's views took 6:44
+at 1.3 GB)::
+
+    PASS  build/views/a/gaultheria_src.fast.lib: gaultheria_src_fast/gaultheria_src, 400 pins
+    PASS  build/views/a/gaultheria_src.slow.lib: gaultheria_src_slow/gaultheria_src, 400 pins
+    PASS  build/views/b/gaultheria_src.fast.lib: gaultheria_src_fast/gaultheria_src, 400 pins
+    PASS  build/views/b/gaultheria_src.slow.lib: gaultheria_src_slow/gaultheria_src, 400 pins
+    revision A 204.120 x 113.400 um, revision B 189.810 x 113.400 um
+    west    144 signal pins,  144 with the same layer and shapes in both
+    north    76 signal pins,   76 with the same layer and shapes in both
+    south   144 signal pins,  144 with the same layer and shapes in both
+    supply pins: A VDD (19 shapes), VSS (19 shapes); B VDD (17 shapes), VSS (18 shapes)
+    pin comparison: every signal pin has the same layer and shapes on the same edge
+
+``make views-check-bad`` moved one pin by 0.216 um in a copy of revision
+B's LEF and the comparison failed on it, as it must. The Liberty check
+failed on a truncated copy of a view (a syntax error). The first version
+of the Liberty check, in commit b9bf218, broke on its own Tcl quoting and
+failed every view; ``scripts/check_liberty.tcl`` replaces it.
+
+The fast model's clock-to-output of ``cpl_valid`` is 272 to 377 ps,
+against 490 to 722 ps in the slow one, so each corner's model has its
+own delays. Timed in the view sessions, with the SDC that has no input
+driving cells, hold at the fast corner read +1.1 ps for revision A and
++8.1 ps for revision B; sign-off's +10.8 ps for revision A includes the
+driving cells.
 

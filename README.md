@@ -16,8 +16,8 @@ south pins.
 
 Release 1.0 is not declared yet. Revision A is signed off (SIGNOFF PASS,
 sign-off 04b on route 05's database). Revision B is routed in the same
-run, but its sign-off and its hand-off views have not run; see *Status*
-below.
+run and has its hand-off views, but its sign-off has not run; see
+*Status* below.
 
 ![Routed layout of revision A](runs/route.png)
 
@@ -26,10 +26,11 @@ record RAMs in back-to-back pairs across the north, the 19 x 19 um
 keep-out at 40% of revision A's width on the centerline, and the four
 address-table RAMs in the south-east.
 
-![Placed layout of revision B](runs/place_b.png)
+![Routed layout of revision B](runs/route_b.png)
 
-Revision B after placement (route B 01), with the second table-RAM pair
-closed up behind the first.
+Revision B after detailed routing and its ECO (route 05, commit b9bf218):
+the same record RAMs and keep-out, and the second table-RAM pair closed up
+9.936 um behind the first.
 
 ## Targets and results
 
@@ -61,7 +62,7 @@ run's placed database.
 | SLVT share of cells | at most 35% | 12.4% | 13.4% at placement | route-05 floorplan checks |
 | scan chains within 5% | 8 chains | 1,092 to 1,093 flops, 0.1% | same chains, 0.1% | route-05 floorplan checks |
 | hold cells at the clock tree | n/a | 4,365 | 4,026 | route-05 |
-| pins of the kept edges | revision B as revision A | n/a | 364 of 364 signal pins with the same layer and shapes, against revision A's hand-off LEF; revision B's side is an abstract of its floorplan, since its hand-off LEF is not yet written | route-05, `scripts/compare_pins.py` |
+| pins of the kept edges | revision B as revision A | n/a | 364 of 364 signal pins with the same layer and shapes on the same edge (144 west, 76 north, 144 south) | route-05 views, `make views-check` |
 | placed cells | about 50,000 | 64,407 (`signoff`) | not judged | signoff-04b; route-05 |
 | power on the workload, TT | n/a | 99.7 mW | not judged | signoff-04b; route-05 |
 
@@ -87,11 +88,15 @@ eleven passes) and given its ECO in route 05, but the run was stopped
 before its sign-off, because the session's landing ends every run. Its
 routed setup was -26.3 ps at the slow corner before the ECO's Vt swaps and
 +13.0 ps after them, and its hold at the fast corner +8.1 ps in the flow's
-view, under the +10 ps aim. Its sign-off, its hand-off views and the pin
-comparison of the two hand-off LEFs are still to run. Revision A's
-hand-off LEF against an abstract of revision B's floorplan from the same
-run gives 364 of 364 signal pins with the same layer and shapes on the
-same edge (`scripts/compare_pins.py`).
+view, under the +10 ps aim. Its sign-off is still to run.
+
+**Hand-off views.** `make views` wrote both revisions' views from route
+05's final databases (in a clone of commit 63d84ab on route 05's build
+folder). `make views-check` loaded all four Liberty views in OpenSTA (400
+pins each) and found the two LEF abstracts' 364 signal pins the same in
+layer, shape and edge: 144 west, 76 north and 144 south, none east.
+`make views-check-bad` fails on a copy with one pin moved. Revision B's
+views come from a database that `signoff` has not yet judged.
 
 `signoff/pending` is empty. The netlist is larger than the plan estimated
 (see *Gaultheria-SRC specification*, section Size). Paths through the
