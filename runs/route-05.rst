@@ -103,10 +103,20 @@ limit were already at their fastest flavour or would have cost hold.
 The ECO's list held 21 swaps, which were made on a fresh copy of the
 routed database. Fill, the final report and the GDS followed; revision
 B's branch reached its GDS 9,531 s after revision A's global placement
-ended, at 00:10. Its sign-off had just started when the run was stopped
-at about 00:25, because the session's landing ends every run. Revision B
-has therefore not been judged by ``signoff`` yet. Its hand-off views were
-written from its final database in a clone of commit 63d84ab whose
+ended, at 00:10. Its own checks then ran: the floorplan check passed on
+the final database (final utilization 57.6%, SLVT 12.5%, ``core_clk``
+insertion 217.0 to 343.8 ps, skew 126.8 ps, ``cfg_clk`` 261.5 to 307.3
+ps), and the four-state and scan shift simulations stopped on the unset
+``FLOW_HOME`` as for revision A. Its ``signoff`` run was stopped at about
+00:25, before it ended, because the session's landing ends every run.
+Every check that had finished by then passed except electrical; slack
+passed all 36 items::
+
+    FAIL  electrical   11 of 13 items passed, 259 s
+            fail slew/func/SS: 5 pins over; worst _082053_/A 0.3407 ns (at most 0.32), _067799_/A 0.3403 ns (at most 0.32)
+
+Revision B has therefore no ``signoff`` verdict yet. Its hand-off views
+were written from its final database in a clone of commit 63d84ab whose
 ``build`` folder is route 05's.
 
 Hand-off views

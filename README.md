@@ -53,12 +53,12 @@ run's placed database.
 | hold, both modes, SS/TT/FF | met | +10.8 ps (func and shift, FF) | +8.1 ps after the ECO (flow, FF); not judged | signoff-04b; route-05 |
 | port register skew, `core_clk` | at most 62.5 ps | 38.7 ps | not judged | signoff-04b; route-05 |
 | clock slew | at most 60 ps | 30.6 ps | not judged | signoff-04b; route-05 |
-| signal slew | at most 320 ps | 310.7 ps | 27 drivers over the flow's limit after the ECO; not judged | signoff-04b; route-05 |
+| signal slew | at most 320 ps | 310.7 ps | 340.7 ps on 5 pins, **fails** (partial sign-off) | signoff-04b; route-05 |
 | static IR drop | at most 3% per rail | 1.55% VDD, 1.51% VSS | estimate 1.4% VDD, 1.7% VSS (grid-01); not judged | signoff-04b; route-05 |
 | DRC, routing, LVS | clean | 0, 0, pass | 0 router markers; not judged | signoff-04b; route-05 |
 | outline | A 23,148 um2, B 93% of A (21,527 um2) | 23,147 um2 | 21,524 um2 (189.810 x 113.400 um) | signoff-04b; route-05 |
 | starting utilization | 50% (A), about 55% (B) | 50.0% | 53.8% | route-05 floorplan checks |
-| final utilization | n/a | 53.5% | not judged | route-05 floorplan checks |
+| final utilization | n/a | 53.5% | 57.6% | route-05 floorplan checks |
 | SLVT share of cells | at most 35% | 12.4% | 13.4% at placement | route-05 floorplan checks |
 | scan chains within 5% | 8 chains | 1,092 to 1,093 flops, 0.1% | same chains, 0.1% | route-05 floorplan checks |
 | hold cells at the clock tree | n/a | 4,365 | 4,026 | route-05 |
@@ -88,7 +88,14 @@ eleven passes) and given its ECO in route 05, but the run was stopped
 before its sign-off, because the session's landing ends every run. Its
 routed setup was -26.3 ps at the slow corner before the ECO's Vt swaps and
 +13.0 ps after them, and its hold at the fast corner +8.1 ps in the flow's
-view, under the +10 ps aim. Its sign-off is still to run.
+view, under the +10 ps aim. Its sign-off started inside route 05 and was
+stopped by the landing before it ended. Of the checks that had finished,
+all passed except electrical, and slack passed all 36 items. Electrical
+failed: 5 pins over the 320 ps signal
+slew limit at SS, the worst 340.7 ps (`_082053_/A`). Its own floorplan
+check on the final database passed, with final utilization 57.6%, SLVT
+12.5%, and `core_clk` insertion 217.0 to 343.8 ps (skew 126.8 ps, against
+revision A's 101.2 ps).
 
 **Hand-off views.** `make views` wrote both revisions' views from route
 05's final databases (in a clone of commit 63d84ab on route 05's build
