@@ -54,3 +54,8 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SOURCE_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SOURCE_DIR)/connect_supply.tcl
+
+# Repair slew to 15% under the limit (272 of 320 ps), since detailed routing
+# adds wire that global routing's estimate leaves out: in route 05, repaired
+# to the limit itself, revision B's worst pin read 340.7 ps at sign-off.
+export SLEW_MARGIN = 15
