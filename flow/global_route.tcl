@@ -1,14 +1,16 @@
 # Gaultheria-SRC global routing layers
 
-# Keep more of M2 and M3 free for pin access, and move the longer wires up
-# to M4 to M7. After the stock 0.25 on every layer, global routing used 45%
-# of M2 and 5% of M5 and M7, and detailed routing opened with 24,790
-# violations, 80% of them on M2. With 0.50, 0.35, 0.25 and 0.15 (route 05)
-# it opened with 19,529 (revision A) and 21,262 (revision B), still two
-# thirds of them on M2, while M5 carried 14% and M7 1% of their resources,
-# and detailed routing took 1:33 and 2:16. The placer keeps the stock
-# figures, because these are set only ahead of global routing.
-set_global_routing_layer_adjustment M2 0.65
-set_global_routing_layer_adjustment M3 0.50
-set_global_routing_layer_adjustment M4 0.35
+# Keep more of M2 and M3 free for pin access. After the stock 0.25 on every
+# layer, global routing used 45% of M2 and 5% of M5 and M7, and detailed
+# routing opened with 24,790 violations, 80% of them on M2. The placer keeps
+# the stock figures, because these are set only ahead of global routing.
+#
+# Stronger figures did not pay (runs/route-06.rst): with 0.65, 0.50, 0.35
+# and 0.15 revision A's global routing moved 29% of the M2 demand to M4 to
+# M6, and detailed routing opened with 14% fewer violations, but its first
+# three passes took 83 minutes against 72, and revision B's global routing
+# kept overflow after 30 extra passes.
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4 0.25
 set_global_routing_layer_adjustment M5-M7 0.15
