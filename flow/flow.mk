@@ -26,9 +26,11 @@ FLOW_STAMPS := $(FLOW_WORK)/stamps/$(FLOW_VARIANT)
 # threads
 # Results repeat exactly only at a fixed thread count, so the counts are
 # pinned here and can't be changed from the command line. Detailed routing
-# gets more threads, and takes about 25 GB at 12.
+# gets more threads, and takes about 25 GB. It was pinned at 12 up to route
+# 05 and used about 10 cores of them; 14 leaves one core for the stages
+# that share the machine with it in `make signoff`.
 override FLOW_THREADS := 8
-override ROUTE_THREADS := 12
+override ROUTE_THREADS := 14
 
 # The platform overwrites DONT_USE_CELLS, so the whole list goes on the
 # command line. DFFHQx4 has no scan twin.
@@ -287,14 +289,23 @@ SIGNOFF_SIMULATIONS ?=
 SIGNOFF_REVISIONS ?= a b
 REV_CONFIG := signoff/$(TOP)$(if $(filter b,$(REV)),_b).toml
 .PHONY: signoff-revision
+# The own checks run one after the other beside the signoff run, with their
+# output in build/signoff/own-REV.log, which is printed once both have ended.
 signoff-revision: $(FLOW_RESULTS)/6_final.gds
-	@status=0; \
-	for target in place-gp feed-points-check check-final $(SIGNOFF_SIMULATIONS); do \
-	  echo "signoff: make $$target REV=$(REV)"; \
-	  $(MAKE) --no-print-directory REV=$(REV) $$target || { echo "signoff: $$target failed"; status=1; }; \
-	done; \
+	@mkdir -p build/signoff; \
+	own_log=build/signoff/own-$(REV).log; \
+	( status=0; \
+	  for target in place-gp feed-points-check check-final $(SIGNOFF_SIMULATIONS); do \
+	    echo "signoff: make $$target REV=$(REV)"; \
+	    $(MAKE) --no-print-directory REV=$(REV) $$target || { echo "signoff: $$target failed"; status=1; }; \
+	  done; \
+	  exit $$status ) > $$own_log 2>&1 & \
+	own=$$!; \
+	status=0; \
 	echo "signoff: signoff run $(REV_CONFIG)"; \
 	signoff run $(REV_CONFIG) -j $(THREADS) --out build/signoff/full-$(REV) $(SIGNOFF_ARGS) || status=1; \
+	wait $$own || { echo "signoff: an own check failed"; status=1; }; \
+	cat $$own_log; \
 	exit $$status
 
 signoff:

@@ -67,8 +67,9 @@ step a place-a REV=a place-gp-db || exit 1
     step a final-a REV=a gds || status=1
   fi
   touch "$marks/final-a.ended"
-  # Revision A is judged while revision B routes, with fewer threads.
-  step a signoff-a REV=a THREADS=4 signoff-revision || status=1
+  # Revision A is judged while revision B routes on 14 threads, so it gets
+  # the one core left and one more.
+  step a signoff-a REV=a THREADS=2 signoff-revision || status=1
   exit $status
 ) &
 branch_a=$!
@@ -82,7 +83,7 @@ branch_a=$!
     step b final-b REV=b gds || status=1
   fi
   await final-a
-  step b signoff-b REV=b THREADS=12 signoff-revision || status=1
+  step b signoff-b REV=b THREADS=14 signoff-revision || status=1
   exit $status
 ) &
 branch_b=$!
