@@ -26,6 +26,13 @@ SIGNOFF_SIMULATIONS := four-state scan-shift-final
 -include model/model.mk
 -include flow/flow.mk
 
+# the README's targets table from both revisions' signoff reports, after
+# make signoff; RUN names the run in the table's last column
+RUN ?= this run
+.PHONY: release-table
+release-table:
+	python3 scripts/release_table.py build/signoff/full-a/report.json build/signoff/full-b/report.json "$(RUN)"
+
 # landing checks, as CI runs them
 .PHONY: ci
 ci:
