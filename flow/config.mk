@@ -55,7 +55,11 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SOURCE_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SOURCE_DIR)/connect_supply.tcl
 
-# Repair slew to 15% under the limit (272 of 320 ps), since detailed routing
-# adds wire that global routing's estimate leaves out: in route 05, repaired
-# to the limit itself, revision B's worst pin read 340.7 ps at sign-off.
-export SLEW_MARGIN = 15
+# Repair slew to 30% under the limit (224 of 320 ps), since the routed and
+# extracted wires read slower than global routing's estimate. In route 05,
+# repaired to the limit itself, revision B's worst pin read 340.7 ps at
+# sign-off. In route 06, with 15%, the extracted slew at SS reached 1.36
+# times the estimate (median 1.01, 90th percentile 1.16 over 1,003 pins
+# above 200 ps), on a scan flop's QN net with a 50 um link to the next
+# chain: 241.8 ps estimated, 328.3 ps routed. 320 / 1.36 is 235 ps.
+export SLEW_MARGIN = 30

@@ -72,8 +72,66 @@ and the first three passes took 84 minutes against 73. About two thirds of
 the violations stay on M2 (end-of-line keep-out, 5,973 of 16,852), where
 they come from pin access, not from global routes.
 
+Revision B with route 05's layers and the 15% slew margin
+---------------------------------------------------------
+
+Global routing from route 05's clock-tree database of revision B, with
+route 05's adjustments and the 15% margin (3 threads), found 33 slew
+violations and put 67 buffers on 32 nets; setup +7.9 ps and hold +14.5 ps
+after repair, as in route 05. Detailed routing on 12 threads, with no other
+run beside it after its first pass:
+
+=======================  =====================  =====================
+Pass                     route 05               route 06 trial
+=======================  =====================  =====================
+0: violations, elapsed   21,262, 26:45          21,409, 30:03
+1: violations, elapsed   3,280, 42:17           3,212, 33:13
+2: violations, elapsed   2,270, 32:07           2,254, 26:22
+3: violations, elapsed   51, 19:48              46, 15:15
+total                    2:15:43, 11 passes     1:50:45, 7 passes
+peak memory              25.7 GB                25.9 GB
+=======================  =====================  =====================
+
+Route 05's detailed routing of revision B shared the machine with revision
+A's sign-off, so part of the 25 minutes is that, not the margin.
+
+The ECO stage (``flow/eco.tcl``, unchanged) on the routed database:
+
+=========================================  ===============  ===============
+Figure                                     route 05         route 06 trial
+=========================================  ===============  ===============
+routed setup, slow corner                  -26.3 ps         -0.6 ps
+routed hold, fast corner                   +9.1 ps          +9.1 ps
+drivers of nets over the slew limit        35               8
+setup after the Vt swaps                   +13.0 ps         +16.6 ps
+hold after the Vt swaps, fast corner       +8.1 ps          +7.9 ps
+=========================================  ===============  ===============
+
+The 8 pins over 320 ps all lie on one net, ``_002724_``: the QN of the scan
+flop ``g_bank[5].u_bank.g_entry[41].state[2]`` (SDFHx1, the only scan flop,
+with one drive strength) feeds six gates beside it and the scan input of
+``g_bank[3].u_bank.g_entry[47].age[1]``, 50 um away, with 328.3 ps there
+at SS in the ECO's extraction. The ECO swaps only flavours, and the flop
+has no faster one that keeps hold.
+
+A scratch session routed the same global-route database again, read the
+slew at SS of every pin above 200 ps with the global-route estimate, then
+with the routed database's extraction: over the 1,003 pins in both lists
+the extracted slew was 1.01 times the estimate at the median, 1.16 at the
+90th percentile and 1.36 at the most, on that net (241.8 ps estimated).
+The highest ratios are all scan links from a flop's QN. A margin of 15%
+repairs to 272 ps, and a net estimated there could read 370 ps routed at
+that ratio. To keep 320 ps, the estimate must stay under 320 / 1.36 = 235
+ps: a margin of at least 27%. The scratch session's global route is not
+the flow's own (which repair changed incrementally), so its estimates are
+close to the flow's but not the same.
+
 Decision
 --------
 
-The layer adjustments go back to route 05's figures. The slew margin
-stays. Detailed routing keeps 12 threads.
+- The layer adjustments go back to route 05's figures.
+- ``SLEW_MARGIN`` is 30: repair to 224 ps, under 320 / 1.36 = 235 ps.
+- Detailed routing runs on 14 threads: in route 05 its 12 threads gave
+  about 10 cores' worth of work (22:14 h of CPU in 2:15:43 for revision
+  B). Revision A's sign-off, beside revision B's detailed routing, gets 2
+  threads.
