@@ -126,6 +126,25 @@ ps: a margin of at least 27%. The scratch session's global route is not
 the flow's own (which repair changed incrementally), so its estimates are
 close to the flow's but not the same.
 
+Revision B's global routing with a 30% margin
+---------------------------------------------
+
+The same global routing with ``SLEW_MARGIN`` = 30 (14 threads, 17
+minutes):
+
+=====================================  ===============  ===============
+Figure                                 15%              30%
+=====================================  ===============  ===============
+slew violations found by repair        33               131
+buffers inserted, nets                 67, 32           267, 124
+instances after global routing         68,017           68,223
+utilization after global routing       56.60%           56.72%
+setup after repair                     +7.9 ps          +7.9 ps
+hold after repair                      +14.5 ps         +14.7 ps
+=====================================  ===============  ===============
+
+It was not routed in detail.
+
 Decision
 --------
 

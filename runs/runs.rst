@@ -46,6 +46,12 @@ route-05 B   clock tree         +15.2 ps   0        +13.7 ps   n/a       n/a    
 route-05 B   global route       +7.9 ps    0        +14.5 ps   0         n/a     n/a        b9bf218, route-05.rst
 route-05 B   detailed route     -26.3 ps   n/a      +9.1 ps    0         0       n/a        b9bf218, route-05.rst
 route-05 B   ECO                +13.0 ps   0        +8.1 ps    0         n/a     n/a        b9bf218, route-05.rst
+route-06 A   global, M2 0.65    +7.2 ps    0        +14.3 ps   0         n/a     n/a        d0dd7f5, route-06.rst
+route-06 B   global, M2 0.55    +6.1 ps    0        +9.1 ps    0         n/a     n/a        d0dd7f5, route-06.rst
+route-06 B   global, slew 15%   +7.9 ps    0        +14.5 ps   0         n/a     n/a        d0dd7f5, route-06.rst
+route-06 B   detailed route     -0.6 ps    n/a      +9.1 ps    0         0       n/a        d0dd7f5, route-06.rst
+route-06 B   ECO                +16.6 ps   0        +7.9 ps    0         n/a     n/a        d0dd7f5, route-06.rst
+route-06 B   global, slew 30%   +7.9 ps    0        +14.7 ps   0         n/a     n/a        feb320b, route-06.rst
 ===========  =================  =========  =======  =========  ========  ======  =========  ======================
 
 The placement runs time ideal clocks, and route-03's placement row too.
@@ -59,6 +65,11 @@ clone; its revision B rows are the ECO's own readings, and the run was
 stopped before revision B's fill, final report and sign-off. Sign-off
 04b judged route 05's revision A database again after the pending rows
 were removed.
+
+Route 06 holds trials from route 05's clock-tree databases: global-route
+layer adjustments (the "M2" rows name the M2 figure) and the
+slew margin (15% and 30%). Its detailed-route and ECO rows of revision B
+are the flow's own readings with the 15% margin and route 05's layers.
 
 Cts-02 and route-b-01 are the exploratory builds of revisions A and B on
 one machine, stopped after global routing. Grid-01 is a static drop

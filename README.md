@@ -16,8 +16,10 @@ south pins.
 
 Release 1.0 is not declared yet. Revision A is signed off (SIGNOFF PASS,
 sign-off 04b on route 05's database). Revision B is routed in the same
-run and has its hand-off views, but its sign-off has not run; see
-*Status* below.
+run and has its hand-off views, but its sign-off failed signal slew on 5
+pins; the flow now repairs slew with a margin (route 06), and the one
+`make signoff` of both revisions that can declare the release has not yet
+run on it; see *Status* below.
 
 ![Routed layout of revision A](runs/route.png)
 
@@ -97,6 +99,19 @@ check on the final database passed, with final utilization 57.6%, SLVT
 12.5%, and `core_clk` insertion 217.0 to 343.8 ps (skew 126.8 ps, against
 revision A's 101.2 ps).
 
+**Route 06 (trials, no sign-off).** The slew failure has its cause in
+the flow: repair aimed at the 320 ps limit itself on global routing's
+estimate, and the routed, extracted wires read up to 1.36 times slower, on
+scan links from a flop's QN. With a 15% margin, revision B's routed
+database still had one such net at 328.3 ps in the flow's extraction. The
+flow now repairs to 224 ps (`SLEW_MARGIN` 30, commit feb320b), which
+no full run has yet tested. Stronger global-route layer adjustments,
+tried to shorten detailed routing, cost time and overflowed revision B,
+and were dropped (`runs/route-06.rst`). Revision B's detailed routing on
+the trial took 1:50:45, its routed setup was -0.6 ps before the ECO and
++16.6 ps after, and hold at the fast corner +7.9 ps after the ECO in the
+flow's view, under the +10 ps aim.
+
 **Hand-off views.** `make views` wrote both revisions' views from route
 05's final databases (in a clone of commit 63d84ab on route 05's build
 folder). `make views-check` loaded all four Liberty views in OpenSTA (400
@@ -168,16 +183,22 @@ Synthesis (7.6 minutes on one thread), the floorplan (4 minutes) and global
 placement bound it; the function checks finish beside them.
 
 The flow's thread counts are pinned in `flow/flow.mk`: 8 for every stage
-and 12 for detailed routing, which needs about 26 GB. Results repeat
-exactly only at a fixed count. In route 05, revision A took 7:05 for
-synthesis, 3:37 for the floorplan, 18:03 for placement, 10:19 for the
-clock tree, 12:21 for global routing and 1:32:43 for detailed routing
-(26.5 GB peak), then 16:30 for the ECO, fill, the final report and the GDS,
-and its `signoff` run 58 minutes at 4 threads (9.1 GB peak). Revision B's
-detailed routing took 2:21:47 (26.4 GB peak) and started when revision
-A's ended, so that the two never overlap on the 47 GB machine. Revision
-B's routing ended 4 hours 50 minutes after the start; with its ECO, final
-stages and `signoff` run the whole `make signoff` takes about 6 hours.
+and 14 for detailed routing, which needs about 26 GB. Results repeat
+exactly only at a fixed count. In route 05 (detailed routing then on 12
+threads), revision A took 7:05 for synthesis, 3:37 for the floorplan,
+18:03 for placement, 10:19 for the clock tree, 12:21 for global routing
+and 1:32:43 for detailed routing (26.5 GB peak), then 16:30 for the ECO,
+fill, the final report and the GDS, and its `signoff` run 58 minutes at 4
+threads (9.1 GB peak). Revision B's detailed routing took 2:21:47 (26.4 GB
+peak) and started when revision A's ended, so that the two never overlap
+on the 47 GB machine. Revision B's routing ended 4 hours 50 minutes after
+the start; with its ECO, final stages and `signoff` run the whole `make
+signoff` took about 6 hours. Since then detailed routing runs on 14
+threads (it used about 10 cores' worth of 12), revision A's `signoff` run
+takes 2 threads beside revision B's detailed routing and revision B's
+takes 14, and each revision's own checks run beside its `signoff` run
+rather than before it. The time that this saves has not been measured in
+a full run.
 
 ## Repository
 
