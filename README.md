@@ -120,6 +120,14 @@ layer, shape and edge: 144 west, 76 north and 144 south, none east.
 `make views-check-bad` fails on a copy with one pin moved. Revision B's
 views come from a database that `signoff` has not yet judged.
 
+**Next.** Since route 05 the flow repairs slew with a margin and routes
+on 14 threads, so the current flow no longer builds route 05's databases,
+and revision A's SIGNOFF PASS above stands for route 05's database (flow
+of commit b9bf218) only. Release 1.0 needs one `make signoff` of both
+revisions at one commit. From route 05's stage times and route 06's
+revision B routing, that run should take about 5 to 5.5 hours; it has not
+run on the current flow.
+
 `signoff/pending` is empty. The netlist is larger than the plan estimated
 (see *Gaultheria-SRC specification*, section Size). Paths through the
 register files rest on their typical-only timing views, so their figures
@@ -159,6 +167,7 @@ The project needs these tools, as installed on the build machine:
 | `make gds` | the flow to GDS, a database saved after each stage, with the post-route ECO between detailed routing and fill |
 | `make feed-points` | writes the feed points under the stand-in bump map from the floorplan's M9 straps into the sign-off configuration (`make feed-points-check` compares them) |
 | `make signoff` | for both revisions (`SIGNOFF_REVISIONS`, default `a b`): the flow to GDS, the own checks, then the full `signoff` run; the two revisions run side by side as `scripts/signoff_revisions.sh` describes, with revision B's detailed routing after revision A's |
+| `make release-table` | prints the targets table of both revisions from `build/signoff/full-a` and `full-b` (`scripts/release_table.py`, `RUN=` names the run); it fails on any figure, item or verdict that a report lacks |
 | `make views` | the hand-off views in `build/views/REV/`: GDS, LEF abstract, netlist, SDC, and SPEF and Liberty for the slow and the fast corner, each corner in its own session from an SDC without a driving cell; then `make views-check`, which loads each Liberty view in OpenSTA and compares the two LEF abstracts' signal pins (`scripts/compare_pins.py`) |
 | `make pin-list` | writes `doc/pins.csv`, the signal pin list, from revision A's LEF abstract in `build/views/a` |
 | `make check-floorplan` | the floorplan and scan targets on the placed database |
