@@ -143,7 +143,11 @@ setup after repair                     +7.9 ps          +7.9 ps
 hold after repair                      +14.5 ps         +14.7 ps
 =====================================  ===============  ===============
 
-It was not routed in detail.
+It was not routed in detail. Revision A's global routing from route 05's
+clock-tree database with the 30% margin (4 threads) found 27 slew
+violations and put 54 buffers on 25 nets; 68,419 instances against route
+05's 68,365, setup +13.8 ps and hold +15.0 ps, both as in route 05. It was
+not routed in detail either.
 
 Decision
 --------

@@ -52,6 +52,7 @@ route-06 B   global, slew 15%   +7.9 ps    0        +14.5 ps   0         n/a    
 route-06 B   detailed route     -0.6 ps    n/a      +9.1 ps    0         0       n/a        d0dd7f5, route-06.rst
 route-06 B   ECO                +16.6 ps   0        +7.9 ps    0         n/a     n/a        d0dd7f5, route-06.rst
 route-06 B   global, slew 30%   +7.9 ps    0        +14.7 ps   0         n/a     n/a        feb320b, route-06.rst
+route-06 A   global, slew 30%   +13.8 ps   0        +15.0 ps   0         n/a     n/a        feb320b, route-06.rst
 ===========  =================  =========  =======  =========  ========  ======  =========  ======================
 
 The placement runs time ideal clocks, and route-03's placement row too.
