@@ -186,10 +186,10 @@ scan-order-bad` (two flops swapped in a chain) and `make views-check-bad`
 mutants) beside the flow through global placement, then the floorplan
 check, `signoff --early` on that database, the broken floorplan case, the
 feed-point check and its broken case, and the four-state simulation and its
-broken case. A fresh clone of commit 31f074c with an empty HOME printed "8
-passed, 0 failed" in 29 minutes while a sign-off run shared the machine.
-Synthesis (7.6 minutes on one thread), the floorplan (4 minutes) and global
-placement bound it; the function checks finish beside them.
+broken case. `.ci/run` in a fresh clone of commit feb320b with an empty
+HOME printed "8 passed, 0 failed" in 26 minutes, with a global-routing
+trial on 4 threads beside it for part of the time. Synthesis, the
+floorplan and global placement bound it; the function checks finish beside them.
 
 The flow's thread counts are pinned in `flow/flow.mk`: 8 for every stage
 and 14 for detailed routing, which needs about 26 GB. Results repeat
