@@ -53,6 +53,18 @@ route-06 B   detailed route     -0.6 ps    n/a      +9.1 ps    0         0      
 route-06 B   ECO                +16.6 ps   0        +7.9 ps    0         n/a     n/a        d0dd7f5, route-06.rst
 route-06 B   global, slew 30%   +7.9 ps    0        +14.7 ps   0         n/a     n/a        feb320b, route-06.rst
 route-06 A   global, slew 30%   +13.8 ps   0        +15.0 ps   0         n/a     n/a        feb320b, route-06.rst
+route-07 A   clock tree         +6.5 ps    0        +14.1 ps   n/a       n/a     n/a        7677ef3, route-07.rst
+route-07 A   global route       +8.3 ps    0        +15.0 ps   0         n/a     n/a        7677ef3, route-07.rst
+route-07 A   detailed route     +20.1 ps   0        +7.8 ps    0         0       n/a        7677ef3, route-07.rst
+route-07 A   ECO, GDS           +20.1 ps   0        +8.7 ps    0         0       n/a        7677ef3, route-07.rst
+route-07 A   sign-off           +20.1 ps   0        +8.7 ps    0         0       8,740 um2  7677ef3, route-07.rst
+route-07 B   clock tree         +8.8 ps    0        +14.8 ps   n/a       n/a     n/a        7677ef3, route-07.rst
+route-07 B   global route       +8.4 ps    0        +14.3 ps   0         n/a     n/a        7677ef3, route-07.rst
+route-07 B   detailed route     +32.5 ps   0        +10.3 ps   0         0       n/a        7677ef3, route-07.rst
+route-07 B   ECO, GDS           +22.0 ps   0        +7.7 ps    0         0       n/a        7677ef3, route-07.rst
+route-07 B   sign-off           +22.0 ps   0        +7.7 ps    0         0       8,735 um2  7677ef3, route-07.rst
+route-07 A   ECO trial          +20.1 ps   0        +9.7 ps    0         n/a     n/a        7677ef3, route-07.rst
+route-07 B   ECO trial          +32.5 ps   0        +10.5 ps   0         n/a     n/a        7677ef3, route-07.rst
 ===========  =================  =========  =======  =========  ========  ======  =========  ======================
 
 The placement runs time ideal clocks, and route-03's placement row too.
@@ -71,6 +83,14 @@ Route 06 holds trials from route 05's clock-tree databases: global-route
 layer adjustments (the "M2" rows name the M2 figure) and the
 slew margin (15% and 30%). Its detailed-route and ECO rows of revision B
 are the flow's own readings with the 15% margin and route 05's layers.
+
+Route 07 is the release run: one ``make signoff`` of both revisions from
+a clean clone of commit 7677ef3, which gave SIGNOFF PASS for both. Its
+detailed-route and ECO rows are the flow's own readings (the ECO
+session's extraction), and its sign-off rows ``signoff``'s. The two "ECO
+trial" rows are the ECO with clock-network cells left out of its hold
+swaps, run on copies of route 07's routed databases; that change is not
+in the release.
 
 Cts-02 and route-b-01 are the exploratory builds of revisions A and B on
 one machine, stopped after global routing. Grid-01 is a static drop
