@@ -39,7 +39,7 @@ runs are named by their plusargs (``test=NAME``) in ``design.json``.
      - serious
      - A victim-buffer entry's clock gate opens only on allocate or retire, so during reset its flops are never clocked and a valid bit that powered up at 1 stays 1.
      - Every clock gate's enable is ORed with its domain's reset.
-     - ``make four-state``: Icarus run from both resets with no unknown control output after reset; ``signoff`` gate-level simulation from random starts (not run yet)
+     - ``make four-state``: Icarus run from both resets with no unknown control output after reset; ``signoff`` ``gatesim`` on the synthesized and the final netlist of both revisions in route 07: every bench test passed from three random starting states and from all ones
    * - R6
      - serious
      - With ``cpl_ready`` low past the timeout, complete entries time out and get a second completion, and entries whose final votes wait in a link FIFO complete with a partial record.
@@ -225,7 +225,8 @@ width, the east band and the drop with fewer feed points.
        file's own M5, M6 and M7 straps (grid 01).
      - grid 01 estimate on revision B's placement (13.0 and 14.6 mV
        against 29.9 and 28.5 mV on the old grid); ``signoff`` ``ir`` on
-       revision B is still to run
+       revision B in route 07: 1.56% VDD (10.9 mV), 1.57% VSS (11.0 mV),
+       passed
    * - B2
      - moderate
      - With the VSS pads east of the edge gone, the east end is fed from
@@ -236,7 +237,9 @@ width, the east band and the drop with fewer feed points.
        Placement blockages in the east are held back until ``signoff``
        reads the drop there.
      - grid 01 estimate on revision B's placement; ``signoff`` ``ir`` on
-       revision B
+       revision B in route 07: the worst VSS drop, 11.0 mV, is at
+       (131.652, 25.38) um, 58 um west of the east edge, and the worst
+       VDD drop at the record RAMs' clock buffer (78.3, 105.57) um
    * - B3
      - moderate
      - The wide gap between revision A's table pairs held 316 um2 of
@@ -247,9 +250,9 @@ width, the east band and the drop with fewer feed points.
      - Not changed: the placer puts them, and timing after the clock
        tree and global routing judges the result.
      - revision B's placement, clock tree and global route timing:
-       route 05 read setup +7.9 ps at global routing and -26.3 ps on the
-       routed database, +13.0 ps after the ECO's Vt swaps; ``signoff``
-       timing on revision B is still to run
+       route 07 read setup +8.4 ps at global routing and +32.5 ps on the
+       routed database; ``signoff`` ``slack`` on revision B in route 07:
+       setup +22.0 ps, hold +7.7 ps, passed
    * - B4
      - minor
      - About 266 nets may cross table RAM 0 on M6 if the read
@@ -257,8 +260,9 @@ width, the east band and the drop with fewer feed points.
        tracks.
      - Not changed: revision A routed the same crossing without
        overflow.
-     - revision B's global route overflow: none in route 05, and 0
-       markers after detailed routing
+     - revision B's global route overflow: none in routes 05 and 07, and
+       0 markers after detailed routing; ``signoff`` ``drc`` and
+       ``routing`` on revision B in route 07 passed
    * - B5
      - minor
      - Revision A's chain order in revision B's placement stretches the

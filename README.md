@@ -14,124 +14,101 @@ B gives up 7% of the width at the east edge (189.810 x 113.400 um) and
 keeps revision A's netlist, constraints, chain order and west, north and
 south pins.
 
-Release 1.0 is not declared yet. Revision A is signed off (SIGNOFF PASS,
-sign-off 04b on route 05's database). Revision B is routed in the same
-run and has its hand-off views, but its sign-off failed signal slew on 5
-pins; the flow now repairs slew with a margin (route 06), and the one
-`make signoff` of both revisions that can declare the release has not yet
-run on it; see *Status* below.
+**Release 1.0 is declared on commit 7677ef3.** One `make signoff` in a
+fresh clone of that commit, with an empty build folder and an empty HOME,
+built both revisions and gave SIGNOFF PASS for each (route 07,
+`runs/route-07.rst`), with the project's own checks passing beside it.
+Nothing stands in `signoff/pending`. The commits after 7677ef3 change only
+this README, `runs/` and `doc/`, none of which the flow or `signoff`
+reads, so the release's flow is the flow of this checkout.
 
 ![Routed layout of revision A](runs/route.png)
 
-Revision A after detailed routing (route 05, commit b9bf218): the eight
+Revision A after detailed routing (route 07, commit 7677ef3): the eight
 record RAMs in back-to-back pairs across the north, the 19 x 19 um
 keep-out at 40% of revision A's width on the centerline, and the four
 address-table RAMs in the south-east.
 
 ![Routed layout of revision B](runs/route_b.png)
 
-Revision B after detailed routing and its ECO (route 05, commit b9bf218):
-the same record RAMs and keep-out, and the second table-RAM pair closed up
-9.936 um behind the first.
+Revision B after detailed routing (route 07, commit 7677ef3): the same
+record RAMs and keep-out, and the second table-RAM pair closed up 9.936 um
+behind the first.
 
 ## Targets and results
 
-Both revisions come from route 05: one `make signoff` in a fresh clone of
-commit b9bf218 with an empty build folder, which built both revisions side
-by side (`runs/route-05.rst`). Revision A's figures are `signoff`'s, from
-sign-offs 04 and 04b (`runs/signoff-04.rst`). Revision B's are the flow's,
-from its routed database after the ECO, because the run was stopped
-before revision B's sign-off; its floorplan check was run by hand on the
-run's placed database.
+Every figure comes from route 07: `make signoff SIGNOFF_ARGS=--record` in
+a fresh clone of commit 7677ef3, 06:29 to 11:35 (5 hours 5 minutes, peak
+27.8 GB). The `signoff` rows are `make release-table RUN="route 07"` on
+that run's two reports; the rows marked *own check* are the project's
+floorplan and scan checks in the same run.
 
-| Target | Specification | Revision A | Revision B | Run |
-|---|---|---|---|---|
-| allocations per 1,000 cycles | at least 1,000 | 1,000 | same RTL and netlist | signoff-04b; route-05 |
-| completions per 1,000 cycles | at least 571 | 571 | same RTL and netlist | signoff-04b; route-05 |
-| final vote to completion | at most 8 cycles | 7 cycles | same RTL and netlist | signoff-04b; route-05 |
-| RTL lines and branches covered | at least 90% | 100%, 100% | same RTL and netlist | signoff-04b; route-05 |
-| mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | same RTL and netlist | signoff-04b; route-05 |
-| setup, 800 MHz, both modes, SS/TT/FF | met | +28.5 ps (func, SS) | +13.0 ps after the ECO (flow, SS); not judged | signoff-04b; route-05 |
-| hold, both modes, SS/TT/FF | met | +10.8 ps (func and shift, FF) | +8.1 ps after the ECO (flow, FF); not judged | signoff-04b; route-05 |
-| port register skew, `core_clk` | at most 62.5 ps | 38.7 ps | not judged | signoff-04b; route-05 |
-| clock slew | at most 60 ps | 30.6 ps | not judged | signoff-04b; route-05 |
-| signal slew | at most 320 ps | 310.7 ps | 340.7 ps on 5 pins, **fails** (partial sign-off) | signoff-04b; route-05 |
-| static IR drop | at most 3% per rail | 1.55% VDD, 1.51% VSS | estimate 1.4% VDD, 1.7% VSS (grid-01); not judged | signoff-04b; route-05 |
-| DRC, routing, LVS | clean | 0, 0, pass | 0 router markers; not judged | signoff-04b; route-05 |
-| outline | A 23,148 um2, B 93% of A (21,527 um2) | 23,147 um2 | 21,524 um2 (189.810 x 113.400 um) | signoff-04b; route-05 |
-| starting utilization | 50% (A), about 55% (B) | 50.0% | 53.8% | route-05 floorplan checks |
-| final utilization | n/a | 53.5% | 57.6% | route-05 floorplan checks |
-| SLVT share of cells | at most 35% | 12.4% | 13.4% at placement | route-05 floorplan checks |
-| scan chains within 5% | 8 chains | 1,092 to 1,093 flops, 0.1% | same chains, 0.1% | route-05 floorplan checks |
-| hold cells at the clock tree | n/a | 4,365 | 4,026 | route-05 |
-| pins of the kept edges | revision B as revision A | n/a | 364 of 364 signal pins with the same layer and shapes on the same edge (144 west, 76 north, 144 south) | route-05 views, `make views-check` |
-| placed cells | about 50,000 | 64,407 (`signoff`) | not judged | signoff-04b; route-05 |
-| power on the workload, TT | n/a | 99.7 mW | not judged | signoff-04b; route-05 |
+| Target | Specification | Revision A | Revision B |
+|---|---|---|---|
+| allocations per 1,000 cycles | at least 1,000 | 1,000 | 1,000 |
+| completions per 1,000 cycles | at least 571 | 571 | 571 |
+| final vote to completion | at most 8 cycles | 7 cycles | 7 cycles |
+| RTL lines and branches covered | at least 90% | 100%, 100% | 100%, 100% |
+| mutants caught, all and control | 26 of 30 and 14 of 20 | 100% and 100% | 100% and 100% |
+| setup, 800 MHz, both modes, SS/TT/FF | met | +20.1 ps (func/SS) | +22.0 ps (func/SS) |
+| hold, both modes, SS/TT/FF | met | +8.7 ps (func/FF) | +7.7 ps (func/FF) |
+| port register skew, `core_clk` | at most 62.5 ps | 39.8 ps | 42.8 ps |
+| clock slew | at most 60 ps | 35.2 ps | 32.6 ps |
+| signal slew | at most 320 ps | 256.4 ps (func/FF), 0 pins over | 306.4 ps (func/SS), 0 pins over |
+| static IR drop | at most 3% per rail | 1.68% VDD, 1.51% VSS | 1.56% VDD, 1.57% VSS |
+| DRC, routing, LVS | clean | 0, 0, pass | 0, 0, pass |
+| outline | A 23,148 um2, B 93% of A (21,527 um2) | 23,147 um2 | 21,524 um2 (189.810 x 113.400 um) |
+| placed cells | about 50,000 | 64,577 | 64,401 |
+| power on the workload, TT | n/a | 99.7 mW | 100.1 mW |
+| verdict | SIGNOFF PASS | PASS | PASS |
+| starting utilization (own check) | 50% (A), about 55% (B) | 50.0% | 53.8% |
+| final utilization (own check) | n/a | 53.6% | 57.7% |
+| SLVT share of cells (own check) | at most 35% | 12.4% | 12.4% |
+| scan chains within 5% (own check) | 8 chains | 1,092 to 1,093 flops, 0.1% | same chains, 0.1% |
+| `core_clk` insertion and skew (own check) | n/a | 211.7 to 321.6 ps, 110.0 ps | 216.0 to 335.5 ps, 119.5 ps |
+| pins of the kept edges | revision B as revision A | n/a | 364 of 364 signal pins with the same layer and shapes on the same edge (144 west, 76 north, 144 south); `signoff` `frozen` pins and pin order pass |
 
 ## Status
 
-**Revision A is signed off.** Route 05's own verdict for revision A was
-SIGNOFF FAIL, with every measured item passing: the clocks check failed
-only because `signoff/pending` still listed the clock slew that the run
-had fixed (78.9 ps in sign-off 03, 30.6 ps now). Commit 63d84ab removes
-those rows, and the same final database, judged again from that commit,
-gave SIGNOFF PASS with 27 checks passed (sign-off 04b). The run's
-four-state and scan shift simulations stopped because the run's stripped
-environment had no `FLOW_HOME`, which the Makefile did not export (fixed in
-commit 4cdc72d); both passed when run again on the same final database.
-So revision A's PASS is not from one uninterrupted `make signoff`.
+**Closed.** Both revisions meet every target of the specification in the
+one release run, and `signoff` passed every check that applies: 27 for
+revision A and 28 for revision B, whose `frozen` check compared its
+netlist, pins and pin order with revision A's final database of the same
+run. The own checks passed on both: the floorplan check on the placed and
+the final database, the feed points against the configuration, the
+four-state simulation from both resets, and the scan trace and shift of
+every chain. `make views` wrote both revisions' hand-off views from the
+run's final databases, `make views-check` loaded all four Liberty views in
+OpenSTA (400 pins each) and found the two LEF abstracts' 364 signal pins
+the same in layer, shape and edge, and `make views-check-bad` failed on a
+copy with one pin moved. `signoff lock` in the working checkout printed
+LOCK PASS; the release run's clone had no lock to compare with, so its
+`lock` check was not applicable.
 
-Revision A's margins: setup +28.5 ps (SS), hold +10.8 ps (FF), clock
-slew 30.6 of 60 ps, port skew 38.7 of 62.5 ps, IR drop 1.55% of 3%, and
-signal slew 310.7 of 320 ps, the thinnest.
-
-**Revision B is open.** It was placed, routed (0 router markers after
-eleven passes) and given its ECO in route 05, but the run was stopped
-before its sign-off, because the session's landing ends every run. Its
-routed setup was -26.3 ps at the slow corner before the ECO's Vt swaps and
-+13.0 ps after them, and its hold at the fast corner +8.1 ps in the flow's
-view, under the +10 ps aim. Its sign-off started inside route 05 and was
-stopped by the landing before it ended. Of the checks that had finished,
-all passed except electrical, and slack passed all 36 items. Electrical
-failed: 5 pins over the 320 ps signal
-slew limit at SS, the worst 340.7 ps (`_082053_/A`). Its own floorplan
-check on the final database passed, with final utilization 57.6%, SLVT
-12.5%, and `core_clk` insertion 217.0 to 343.8 ps (skew 126.8 ps, against
-revision A's 101.2 ps).
-
-**Route 06 (trials, no sign-off).** The slew failure has its cause in
-the flow: repair aimed at the 320 ps limit itself on global routing's
-estimate, and the routed, extracted wires read up to 1.36 times slower, on
-scan links from a flop's QN. With a 15% margin, revision B's routed
-database still had one such net at 328.3 ps in the flow's extraction. The
-flow now repairs to 224 ps (`SLEW_MARGIN` 30, commit feb320b), which
-no full run has yet tested. Stronger global-route layer adjustments,
-tried to shorten detailed routing, cost time and overflowed revision B,
-and were dropped (`runs/route-06.rst`). Revision B's detailed routing on
-the trial took 1:50:45, its routed setup was -0.6 ps before the ECO and
-+16.6 ps after, and hold at the fast corner +7.9 ps after the ECO in the
-flow's view, under the +10 ps aim.
-
-**Hand-off views.** `make views` wrote both revisions' views from route
-05's final databases (in a clone of commit 63d84ab on route 05's build
-folder). `make views-check` loaded all four Liberty views in OpenSTA (400
-pins each) and found the two LEF abstracts' 364 signal pins the same in
-layer, shape and edge: 144 west, 76 north and 144 south, none east.
-`make views-check-bad` fails on a copy with one pin moved. Revision B's
-views come from a database that `signoff` has not yet judged.
-
-**Next.** Since route 05 the flow repairs slew with a margin and routes
-on 14 threads, so the current flow no longer builds route 05's databases,
-and revision A's SIGNOFF PASS above stands for route 05's database (flow
-of commit b9bf218) only. Release 1.0 needs one `make signoff` of both
-revisions at one commit. From route 05's stage times and route 06's
-revision B routing, that run should take about 5 to 5.5 hours; it has not
-run on the current flow.
-
-`signoff/pending` is empty. The netlist is larger than the plan estimated
-(see *Gaultheria-SRC specification*, section Size). Paths through the
-register files rest on their typical-only timing views, so their figures
-are estimates.
+**Open, and what limits it.**
+- Hold is met with +8.7 ps (A) and +7.7 ps (B) at the fast corner, under
+  the +10 ps aim. The ECO's hold swaps reach clock leaf buffers: a swap
+  that delays one endpoint's launch delays its neighbours' capture. In
+  revision B this took hold from +10.29 to +7.71 ps in the ECO's own view.
+  A trial with clock-network cells left out gave +9.71 ps (A) and
+  +10.48 ps (B) on copies of the routed databases; it is not in the
+  release (`runs/route-07.rst`). Sizing and buffering in the ECO stay off
+  (`ECO_RESIZE`), since their re-route of touched nets is not proved.
+- Revision B's signal slew is 306.4 of 320 ps at one pin, after repair to
+  224 ps at global routing (`SLEW_MARGIN` 30): the extracted slew of some
+  nets still reads far above the estimate.
+- Size: 64,577 placed cells against the plan's about 50,000 (see
+  *Gaultheria-SRC specification*, section Size).
+- Paths through the register files rest on their typical-only timing
+  views, so their figures are estimates; `signoff` says so in its notes.
+- Completions per 1,000 cycles sit at the target, 571, with no margin.
+- The Liberty views are written from an SDC without input driving cells,
+  so the chip's own drivers add their delay at the top
+  (`doc/integration.rst`). The fast corner's view session read hold
+  +8.70 ps for revision A, as `signoff` did, and +8.92 ps for revision B,
+  1.2 ps above `signoff`'s +7.71 ps.
+- Detailed routing takes about 27 GB per revision, so the two never route
+  at once on the 47 GB machine, and the release run takes about 5 hours.
 
 ## RTL freeze
 
@@ -192,22 +169,18 @@ trial on 4 threads beside it for part of the time. Synthesis, the
 floorplan and global placement bound it; the function checks finish beside them.
 
 The flow's thread counts are pinned in `flow/flow.mk`: 8 for every stage
-and 14 for detailed routing, which needs about 26 GB. Results repeat
-exactly only at a fixed count. In route 05 (detailed routing then on 12
-threads), revision A took 7:05 for synthesis, 3:37 for the floorplan,
-18:03 for placement, 10:19 for the clock tree, 12:21 for global routing
-and 1:32:43 for detailed routing (26.5 GB peak), then 16:30 for the ECO,
-fill, the final report and the GDS, and its `signoff` run 58 minutes at 4
-threads (9.1 GB peak). Revision B's detailed routing took 2:21:47 (26.4 GB
-peak) and started when revision A's ended, so that the two never overlap
-on the 47 GB machine. Revision B's routing ended 4 hours 50 minutes after
-the start; with its ECO, final stages and `signoff` run the whole `make
-signoff` took about 6 hours. Since then detailed routing runs on 14
-threads (it used about 10 cores' worth of 12), revision A's `signoff` run
-takes 2 threads beside revision B's detailed routing and revision B's
-takes 14, and each revision's own checks run beside its `signoff` run
-rather than before it. The time that this saves has not been measured in
-a full run.
+and 14 for detailed routing, which peaks at 27.8 GB. `make signoff` gives
+revision A's `signoff` run 2 threads, beside revision B's detailed
+routing, and revision B's 14. Results repeat exactly only at fixed
+counts. In route 07 the whole `make signoff` took 5 hours 5 minutes.
+Revision A took 7:03 for synthesis, 4:10 for the floorplan, 16:29 for
+placement, 9:32 for the clock tree, 13:22 for global routing and 1:17:01
+for detailed routing (27.1 GB in the router), then 19:20 for the ECO,
+fill, the final report and the GDS, and 1:44:20 for its own checks and
+`signoff` run on 2 threads (9.0 GB). Revision B's detailed routing took
+1:54:50 and started when revision A's ended, so that the two never
+overlap on the 47 GB machine; its `signoff` run took 31:05 on 14
+threads. Each step's time and peak memory is in `runs/route-07.rst`.
 
 ## Repository
 
