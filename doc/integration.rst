@@ -102,6 +102,12 @@ pads on a 50 um grid for each rail, VDD pads centred at (25 + 50i, 25 +
 in both axes, each feeding the M9 straps whose centre lines lie under it.
 A bump map that differs from this needs the drop to be run again.
 
+In release 1.0 (route 07, commit 7677ef3) ``signoff`` read the block's
+own static drop at SS and the workload's power as 1.68% (11.7 mV) on VDD
+and 1.51% (10.6 mV) on VSS for revision A, and 1.56% (10.9 mV) on VDD and
+1.57% (11.0 mV) on VSS for revision B. Of the 3% per rail, about 1.3% is
+left for the chip's drop from the bumps to the feed points.
+
 Revisions
 ---------
 

@@ -19,8 +19,9 @@ fresh clone of that commit, with an empty build folder and an empty HOME,
 built both revisions and gave SIGNOFF PASS for each (route 07,
 `runs/route-07.rst`), with the project's own checks passing beside it.
 Nothing stands in `signoff/pending`. The commits after 7677ef3 change only
-this README, `runs/` and `doc/`, none of which the flow or `signoff`
-reads, so the release's flow is the flow of this checkout.
+this README, `runs/`, `doc/design_review.rst` and `doc/integration.rst`,
+none of which the flow or `signoff` reads, so the release's flow is the
+flow of this checkout.
 
 ![Routed layout of revision A](runs/route.png)
 
