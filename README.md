@@ -110,6 +110,14 @@ LOCK PASS; the release run's clone had no lock to compare with, so its
   1.2 ps above `signoff`'s +7.71 ps.
 - Detailed routing takes about 27 GB per revision, so the two never route
   at once on the 47 GB machine, and the release run takes about 5 hours.
+  The router's memory grows during its passes; allocator retention is
+  suspected and not proved.
+- In `test_mode` the resets bypass their synchronizers, and a ready output
+  falls only with the first reset edge, so a tester must change a reset
+  port only while no transfer is offered to that domain
+  (`doc/interface.rst`).
+- CI takes about 26 minutes against the 20 aimed at; synthesis, the
+  floorplan and global placement bound it.
 
 ## RTL freeze
 
