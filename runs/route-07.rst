@@ -196,3 +196,16 @@ order with revision A's final database of this run and passed.
 The layout pictures ``runs/route.png`` and ``runs/route_b.png`` are
 ``make route-picture`` (``REV=a`` and ``REV=b``) on this run's final
 databases.
+
+Release bars
+------------
+
+After the run, ``signoff run CONFIG --release -j 7`` judged each
+revision again in the run's clone, on the same final databases, with its
+own ``--out`` (``build/signoff/release-a`` and ``release-b``); the two
+ran side by side in 36:37 and 36:59 (9.1 and 9.8 GB). Here ``record``
+compares the figures with ``runs/signoff.csv`` as the run wrote it::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS gaultheria_src: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS gaultheria_src_b: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults

@@ -82,7 +82,9 @@ every chain. `make views` wrote both revisions' hand-off views from the
 run's final databases, `make views-check` loaded all four Liberty views in
 OpenSTA (400 pins each) and found the two LEF abstracts' 364 signal pins
 the same in layer, shape and edge, and `make views-check-bad` failed on a
-copy with one pin moved. `signoff lock` in the working checkout printed
+copy with one pin moved. `signoff run --release` on the same databases
+afterwards also gave SIGNOFF PASS for both, with `record` comparing the
+figures against `runs/signoff.csv`. `signoff lock` in the working checkout printed
 LOCK PASS; the release run's clone had no lock to compare with, so its
 `lock` check was not applicable.
 
