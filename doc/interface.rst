@@ -311,8 +311,10 @@ Port             Direction Description
 ``scan_out``     out [7:0] scan chain outputs
 ================ ========= ================================================
 
-In functional use ``scan_en`` and ``test_mode`` are held at 0. The RTL
-ties ``scan_out`` low. The chains are stitched after placement.
+In functional use ``scan_en`` and ``test_mode`` are held at 0. While
+``scan_en`` is high every clock gate is open, those of the twelve register
+files' read and write clocks included, so the register files are clocked on
+every edge of a shift. The RTL ties ``scan_out`` low. The chains are stitched after placement.
 
 Registers
 ---------

@@ -204,7 +204,20 @@ fakeregfile_128x64  4       128   address, opcode, agent         ``id[6:0]``
 
 The address table's macro is chosen by ``id[8:7]``. Each macro sits behind
 a wrapper (``record_ram`` and ``table_ram``) that ties its bit mask to all
-ones and both clock pins to ``core_clk``. The macros give read data 218 ps
+ones and drives each clock pin from ``core_clk`` through a clock gate of its
+own. The read gate is enabled by the macro's read enable and the write gate
+by its write enable, so a clock pin toggles only on an edge that reads or
+writes the macro. Each pin draws its internal power on every rising edge,
+whether or not the macro is accessed, which made the register files more
+than half of the block's power with ungated clocks. Like every clock gate,
+the two gates also open during reset and while ``scan_en`` is high.
+
+The record RAM's read enable is the bank's selected operation (a steered
+vote or an injected timeout), which also enables the merge registers' gate.
+The address table's enables are the intake's table write and the
+resolver's table read, each decoded by ``id[8:7]``. A read on an edge whose
+read gate is shut would return the data of the macro's previous read, so
+every read of the design is enabled on the edge that reads. The macros give read data 218 ps
 after the clock edge and have no write-through, so a read of the row that
 the same edge writes returns unknown data. The record path avoids that read
 with the write-in-flight bypass. The address table never meets it, because
@@ -343,6 +356,6 @@ Every flop is swapped to an ``SDFH`` scan flop after the floorplan, and
 eight chains are stitched by placement after global placement, each within
 5% of the others' length. A lockup latch is placed where a chain passes
 from ``cfg_clk`` flops to ``core_clk`` flops, and no chain ends on a
-synchronizer's first stage. The clock gates take ``scan_en`` as their test
-enable. Revision B reuses revision A's chain order, so its netlist is
+synchronizer's first stage. The clock gates, the register files' gates
+included, take ``scan_en`` as their test enable. Revision B reuses revision A's chain order, so its netlist is
 revision A's.

@@ -3,6 +3,8 @@ module address_table
   import gaultheria_pkg::*;
 (
   input logic clk,
+  input logic rst,
+  input logic scan_en,
 
   input logic write_valid,
   input logic [8:0] write_id,
@@ -29,6 +31,8 @@ module address_table
   for (genvar macro = 0; macro < MACROS; macro++) begin : g_macro
     table_ram u_ram (
       .clk(clk),
+      .rst(rst),
+      .scan_en(scan_en),
       .read_enable(read_valid && read_id[8:7] == 2'(macro)),
       .read_row(read_id[6:0]),
       .read_data(read_word[macro]),

@@ -300,6 +300,8 @@ module gaultheria_src
 
   address_table u_table (
     .clk(core_clk),
+    .rst(rst),
+    .scan_en(scan_en),
     .write_valid(request_taken),
     .write_id(table_write_id),
     .write_addr(table_write_addr),

@@ -285,6 +285,8 @@ module vote_bank
   // read in cycle 1, write in cycle 2
   record_ram u_records (
     .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
     .read_enable(select_valid),
     .read_row(select_entry),
     .read_data(read_data),
