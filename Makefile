@@ -38,6 +38,17 @@ release-table:
 ci:
 	scripts/ci.sh
 
+# register-file clock activity on the workload and the clock pin power it
+# gives, and the same run on a wrong bench path, which must fail
+.PHONY: regfile-activity regfile-activity-bad
+regfile-activity:
+	scripts/regfile_activity.sh build/regfile_activity
+
+regfile-activity-bad:
+	@if scripts/regfile_activity.sh build/regfile_activity_bad gaultheria_src_tb.u_dut; then \
+	  echo "regfile-activity-bad: the count passed a wrong bench path"; exit 1; fi
+	@echo "regfile-activity-bad: the count failed the wrong bench path as expected"
+
 # four-state reset simulation, and the same on a copy with a lost reset
 .PHONY: four-state four-state-bad
 four-state:
