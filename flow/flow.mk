@@ -250,6 +250,15 @@ place-timing: $(FLOW_RESULTS)/3_place.odb
 	TIMING_ODB=3_place.odb TIMING_SDC=3_place.sdc $(ORFS) run CORNERS= \
 	  RUN_SCRIPT=$(CURDIR)/scripts/place_timing.tcl RUN_LOG_NAME_STEM=place_timing_dp
 
+# Report the record loop's paths and the register files' clock gates at
+# the slow corner, on the database after the clock tree (LOOP_STAGE=4_cts)
+# or after global routing (LOOP_STAGE=5_1_grt).
+LOOP_STAGE ?= 4_cts
+.PHONY: loop-timing
+loop-timing:
+	TIMING_ODB=$(LOOP_STAGE).odb TIMING_SDC=$(if $(filter 4_cts,$(LOOP_STAGE)),4_cts.sdc,5_1_grt.sdc) $(ORFS_LAYOUT) run CORNERS= \
+	  RUN_SCRIPT=$(CURDIR)/scripts/loop_timing.tcl RUN_LOG_NAME_STEM=loop_timing_$(LOOP_STAGE)
+
 # Write the feed points under the stand-in bump map from the floorplan's M9
 # straps into the revision's sign-off configuration, between its markers,
 # or (feed-points-check) fail if the configuration's copy differs.

@@ -9,7 +9,8 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 # constraints under a name of its own.
 export TREE_SDC_FILE = $(PROJECT_DIR)/constraints/gaultheria_src.sdc
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
-export REGFILE_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
+export REGFILE_CLOCK_LEVELS = 2
+export REGFILE_CLOCK_PEER = u_merge_gate
 export CLOCK_GATE_CELL = ICGx4_ASAP7_75t_L
 export CFG_ROOT_BUFFER = BUFx4_ASAP7_75t_L
 export CFG_ROOT_STAGES = 8
@@ -20,8 +21,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 
 # repair, in ps
 # The hold margin covers the few picoseconds by which flat timing at the
-# top reads hold worse than the block alone.
-export HOLD_SLACK_MARGIN = 15
+# top reads hold worse than the block alone, and most of the 7 ps that
+# fast-corner hold lost from global to detailed routing in route 07. Each
+# picosecond of margin costs about 550 hold cells.
+export HOLD_SLACK_MARGIN = 18
 export SETUP_SLACK_MARGIN = 5
 
 # global routing

@@ -62,22 +62,19 @@ proc net_above {net} {
   utl::error FLW 612 "No buffer drives [$net getName]."
 }
 
-# hang the register files on the register tree
-# Each register file gets a clock buffer of its own, fed two levels above
-# the nearest register leaf, so that it sees about the median insertion
-# delay of the registers. Its two clock pins (25 fF each) would slow the
-# leaf's own registers if they hung on the leaf itself.
+# hang the register files' clock gates on the register tree
+# A record RAM's gates take the clock of their bank's merge gate
+# (REGFILE_CLOCK_PEER), so that the RAM is clocked one clock gate after that
+# net, as the merge registers are, less the merge subtree's buffers. A gate
+# fed from a net of the tree farther up was clocked up to 42 ps after the
+# merge registers (its own delay is about 100 ps at the slow corner), and hold
+# repair on the write data then cost the record loop about 230 ps of setup
+# slack. The table RAMs' gates are fed REGFILE_CLOCK_LEVELS levels above the
+# register leaf nearest the pin. Each gate is placed beside its pin.
 set dbu [$block getDbUnitsPerMicron]
-set buffer_master [[ord::get_db] findMaster $::env(REGFILE_CLOCK_BUFFER)]
 set leaves_of [dict create]
-set pins_of [dict create]
 foreach entry $::regfile_clock_pins {
-  lassign $entry inst_name pin root_name
-  dict lappend pins_of $inst_name [list $pin $root_name]
-}
-set count 0
-dict for {inst_name pins} $pins_of {
-  set root_name [lindex $pins 0 1]
+  lassign $entry inst_name pin gate_name root_name
   if {![dict exists $leaves_of $root_name]} {
     set points {}
     foreach leaf [tree_leaves [$block findNet $root_name]] {
@@ -94,7 +91,7 @@ dict for {inst_name pins} $pins_of {
 
   # find the nearest leaf and the net above it
   set inst [$block findInst $inst_name]
-  lassign [centre [[$inst findITerm [lindex $pins 0 0]] getBBox]] x y
+  lassign [centre [[$inst findITerm $pin] getBBox]] x y
   set best {}
   set best_distance {}
   foreach point [dict get $leaves_of $root_name] {
@@ -105,24 +102,31 @@ dict for {inst_name pins} $pins_of {
       set best_distance $distance
     }
   }
-  set parent [net_above [net_above $best]]
-
-  # add the buffer in front of the pins
-  incr count
-  set buffer [odb::dbInst_create $block $buffer_master regfile_clkbuf_$count]
-  set net [odb::dbNet_create $block regfile_clknet_$count]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $parent
-  [$buffer findITerm Y] connect $net
-  foreach entry $pins {
-    [$inst findITerm [lindex $entry 0]] connect $net
+  set parent $best
+  for {set level 0} {$level < $::env(REGFILE_CLOCK_LEVELS)} {incr level} {
+    set parent [net_above $parent]
   }
+  if {[regexp {^(.*)\.u_records\.u_macro$} $inst_name -> bank]} {
+    set peer [$block findInst $bank.$::env(REGFILE_CLOCK_PEER).u_cell]
+    if {$peer eq "NULL" || [[$peer findITerm CLK] getNet] eq "NULL"} {
+      utl::error FLW 613 "No clocked $::env(REGFILE_CLOCK_PEER) beside $inst_name."
+    }
+    set parent [[$peer findITerm CLK] getNet]
+  }
+
+  # connect the gate and move it beside the pin
+  set gate [$block findInst $gate_name]
+  [$gate findITerm CLK] connect $parent
+  set master [$gate getMaster]
+  lassign [centre [$gate getBBox]] old_x old_y
   set box [$inst getBBox]
   set step [expr {round(1.5 * $dbu)}]
-  set buffer_x [expr {$x - [$box xMin] < [$box xMax] - $x ? $x - $step - [$buffer_master getWidth] : $x + $step}]
-  $buffer setLocation $buffer_x $y
-  $buffer setPlacementStatus PLACED
-  puts [format "%-44s on regfile_clkbuf_%d, fed from %s" $inst_name $count [$parent getName]]
+  set gate_x [expr {$x - [$box xMin] < [$box xMax] - $x ? $x - $step - [$master getWidth] : $x + $step}]
+  set gate_y [expr {$y - [$master getHeight] / 2}]
+  $gate setLocation $gate_x $gate_y
+  $gate setPlacementStatus PLACED
+  puts [format "%-44s %s on %s, fed from %s, moved %.1f um" $inst_name $pin $gate_name [$parent getName] \
+    [expr {double(abs($gate_x + [$master getWidth] / 2 - $old_x) + abs($gate_y + [$master getHeight] / 2 - $old_y)) / $dbu}]]
 }
 global_connect
 
