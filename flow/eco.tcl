@@ -82,7 +82,10 @@ proc flavour_step {master direction} {
 }
 
 # Return the instances that drive a path's pins, from the endpoint back to
-# the launch register, outside the clock network and the ports.
+# the launch register, outside the clock network and the ports. A clock
+# buffer, a clock gate or a delay cell of the tree clocks the launch of some
+# paths and the capture of others, so a swap there is never judged by one
+# endpoint: every driver of a CLOCK net is left out.
 proc path_drivers {path_end} {
   set drivers {}
   foreach pin [[$path_end path] pins] {
@@ -94,7 +97,7 @@ proc path_drivers {path_end} {
     if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
       continue
     }
-    if {[string match ICG* [[$inst getMaster] getName]]} {
+    if {[string match ICG* [[$inst getMaster] getName]] || [drives_clock $inst]} {
       continue
     }
     lappend drivers [list $instance [get_full_name $pin]]
@@ -102,19 +105,89 @@ proc path_drivers {path_end} {
   return $drivers
 }
 
-# Swap a cell to another master and keep it if the endpoint gained and
-# the other kind of slack through the cell stays above its target.
+proc drives_clock {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm getIoType] eq "OUTPUT" && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Return the pins whose worst slack covers every path through a cell: its
+# output, and the drivers of its input nets, whose other loads see the
+# swapped cell's input capacitance.
+proc judged_pins {instance out_pin} {
+  set pins [list $out_pin]
+  foreach input [get_pins -quiet -of_objects [get_cells $instance] -filter "direction == input"] {
+    set net [get_nets -quiet -of_objects $input]
+    if {$net eq ""} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      lappend pins [get_full_name $driver]
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+# Return the endpoints of paths through any of the pins whose setup or hold
+# slack is below its target, each with its slack in ps, at every corner.
+proc endpoints_below {pins kind} {
+  set target [set ::${kind}_target]
+  set delay [expr {$kind eq "hold" ? "min" : "max"}]
+  set objects [get_pins $pins]
+  set found [dict create]
+  foreach path_end [find_timing_paths -path_delay $delay -through $objects -slack_max $target \
+      -group_path_count 2000 -endpoint_path_count 1] {
+    dict set found [get_full_name [$path_end pin]] [expr {[$path_end slack] * 1e12}]
+  }
+  return $found
+}
+
+# Swap a cell to another master and keep it if the worked endpoint (none
+# for a slew fix) gained and no endpoint of a path through the cell or its
+# input nets fell below its target, or below where it stood, in setup or
+# hold. The pins' worst slacks
+# are checked first, since they are cheap. The session's SDC leaves scan_en
+# and test_mode free, so its paths are those of both modes.
 proc try_swap {instance out_pin end_pin master fixing} {
-  set other [expr {$fixing eq "hold" ? "setup" : "hold"}]
-  set other_target [set ::${other}_target]
   set old [get_property [get_cells $instance] ref_name]
-  set before_end [pin_slack $end_pin $fixing]
-  set before_other [pin_slack $out_pin $other]
+  set pins [judged_pins $instance $out_pin]
+  set before_end [expr {$end_pin eq "" ? 0 : [pin_slack $end_pin $fixing]}]
+  set before {}
+  foreach pin $pins {
+    lappend before [pin_slack $pin setup] [pin_slack $pin hold]
+  }
+  set below_before [dict create setup [endpoints_below $pins setup] hold [endpoints_below $pins hold]]
   replace_cell $instance $master
-  set after_end [pin_slack $end_pin $fixing]
-  set after_other [pin_slack $out_pin $other]
-  set floor [expr {min($other_target, $before_other)}]
-  if {$after_end > $before_end + 0.05 && $after_other >= $floor} {
+  set kept [expr {$end_pin eq "" || [pin_slack $end_pin $fixing] > $before_end + 0.05}]
+  foreach pin $pins {before_setup before_hold} $before {
+    if {!$kept} {
+      break
+    }
+    if {[pin_slack $pin setup] < min($::setup_target, $before_setup)
+        || [pin_slack $pin hold] < min($::hold_target, $before_hold)} {
+      set kept 0
+    }
+  }
+  foreach kind {setup hold} {
+    if {!$kept} {
+      break
+    }
+    set earlier [dict get $below_before $kind]
+    dict for {endpoint slack} [endpoints_below $pins $kind] {
+      if {$endpoint eq $end_pin && $kind eq $fixing} {
+        continue
+      }
+      if {![dict exists $earlier $endpoint] || $slack < [dict get $earlier $endpoint] - 0.05} {
+        set kept 0
+        break
+      }
+    }
+  }
+  if {$kept} {
     return 1
   }
   replace_cell $instance $old
@@ -239,13 +312,20 @@ set ::resized {}
 # get new guides.
 global_route -start_incremental
 
-# Swap the drivers of nets whose pins break the slew limit to a faster
-# flavour, while the hold through the driver stays above its target. The
-# violators come from the report, at every corner.
+# Swap the drivers of nets whose pins exceed the slew target to a faster
+# flavour, where try_swap finds that no path through the driver falls below
+# its setup or hold target. The
+# target (ECO_SLEW_TARGET, ps) lies under the 320 ps limit, because sign-off
+# read up to 306 ps on revision B's pins where this session's extraction
+# found none over the limit. The violators come from the report, at every
+# corner, against the target set as the design's limit for the report only.
+set slew_target [expr {[info exists ::env(ECO_SLEW_TARGET)] ? $::env(ECO_SLEW_TARGET) : 275.0}]
 proc fix_slew_by_swaps {} {
+  set_max_transition $::slew_target [current_design]
   sta::redirect_string_begin
   report_check_types -max_slew -violators
   set report [sta::redirect_string_end]
+  set_max_transition 1e6 [current_design]
   set drivers {}
   foreach line [split $report \n] {
     if {![regexp {^(\S+/\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
@@ -267,15 +347,11 @@ proc fix_slew_by_swaps {} {
     if {$faster eq ""} {
       continue
     }
-    set before_hold [pin_slack $out_pin hold]
-    replace_cell $instance $faster
-    if {[pin_slack $out_pin hold] < min($::hold_target, $before_hold)} {
-      replace_cell $instance $master
-    } else {
+    if {[try_swap $instance $out_pin "" $faster slew]} {
       incr changed
     }
   }
-  puts "eco: slew: [llength [lsort -unique $drivers]] drivers of violating nets, $changed swapped"
+  puts "eco: slew: [llength [lsort -unique $drivers]] drivers of nets over $::slew_target ps, $changed swapped"
 }
 
 # Vt swaps first, slew, then setup before hold, since a setup swap can cost hold but a
