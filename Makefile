@@ -33,6 +33,11 @@ RUN ?= this run
 release-table:
 	python3 scripts/release_table.py build/signoff/full-a/report.json build/signoff/full-b/report.json "$(RUN)"
 
+# elapsed time, cores and peak memory of each flow stage of both revisions
+.PHONY: stage-times
+stage-times:
+	python3 scripts/stage_times.py build/flow/logs/asap7/$(TOP)/base build/flow/logs/asap7/$(TOP)/b
+
 # landing checks, as CI runs them
 .PHONY: ci
 ci:

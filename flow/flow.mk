@@ -25,12 +25,12 @@ FLOW_STAMPS := $(FLOW_WORK)/stamps/$(FLOW_VARIANT)
 
 # threads
 # Results repeat exactly only at a fixed thread count, so the counts are
-# pinned here and can't be changed from the command line. Detailed routing
-# gets more threads, and takes about 25 GB. It was pinned at 12 up to route
-# 05 and used about 10 cores of them; 14 leaves one core for the stages
-# that share the machine with it in `make signoff`.
+# pinned here and can't be changed from the command line. The two
+# revisions' detailed routing runs side by side in `make signoff`, on 6
+# threads for revision A and 8 for revision B, which has more to route. On
+# 14 threads alone a router took about 27 GB and kept about 10.5 cores busy.
 override FLOW_THREADS := 8
-override ROUTE_THREADS := 14
+override ROUTE_THREADS := $(if $(filter b,$(REV)),8,6)
 
 # The platform overwrites DONT_USE_CELLS, so the whole list goes on the
 # command line. DFFHQx4 has no scan twin.
