@@ -278,3 +278,52 @@ width, the east band and the drop with fewer feed points.
      - The feed points are now generated from the database, so no
        hand-written strap position remains.
      - ``make feed-points-check`` in CI
+
+Register-file clock gating
+--------------------------
+
+Release 1.1 drives each register file's read and write clocks through a
+clock gate of its own (*Gaultheria-SRC specification*, *Memories*). The
+change brings the failing cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - Finding
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - G1
+     - serious
+     - A read on an edge whose read gate is shut returns the data of the
+       macro's previous read, and a write on an edge whose write gate is
+       shut is lost. An enable taken from a coarser or a later condition
+       than the macro's own would do this on some edges.
+     - Each gate is enabled by exactly the enable of its own macro pin,
+       ORed with the logic reset, and opened by ``scan_en`` in shift.
+     - every bench run of ``design.json`` on the gated RTL; the
+       ``faults`` check plants a read gate that opens on the write enable,
+       in a record RAM and in a table RAM, and each must fail ``bench``;
+       ``make regfile-activity`` counts each pin's rising edges and fails
+       if they differ from its sampled enable
+   * - G2
+     - serious
+     - A gate adds about 100 ps at the slow corner, so a register file
+       hung behind it where its old clock buffer stood is clocked up to
+       42 ps after its merge registers. Hold repair at the write data then
+       puts delay cells on the read-merge-write loop, which lost about
+       230 ps of setup slack in the clock tree trial.
+     - A record RAM's gates take their clock from the net of their bank's
+       merge gate, so that the RAM is clocked ahead of the merge registers
+       by the merge subtree's buffers.
+     - ``make loop-timing`` after the clock tree, against release 1.0's
+       tree; ``signoff`` ``slack``
+   * - G3
+     - moderate
+     - The table RAMs' read enable is the resolver's grant decoded by
+       ``id[8:7]``, which reaches its gate late in the cycle.
+     - Kept as the fine enable. Its slack is read after the clock tree and
+       at sign-off, and a coarser enable (any grant) is the fallback.
+     - ``make loop-timing``; ``signoff`` ``slack``
