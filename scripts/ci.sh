@@ -34,7 +34,7 @@ function_threads=$((threads > 8 ? threads - 8 : 1))
 (
   passed=0
   failed=0
-  step function signoff run "$config" --only lock,design,bench,coverage,mutants -j "$function_threads" \
+  step function signoff run "$config" --only lock,design,bench,coverage,mutants,faults -j "$function_threads" \
     --out build/signoff/ci-function
   echo "$passed $failed" >"$logs/function.counts"
 ) &
@@ -47,6 +47,8 @@ step feed-points make feed-points-check
 step feed-points-bad make feed-points-bad
 step four-state make four-state
 step four-state-bad make four-state-bad
+step regfile-activity make regfile-activity
+step regfile-activity-bad make regfile-activity-bad
 
 # collect the function checks
 wait "$function_job"
