@@ -25,12 +25,15 @@ FLOW_STAMPS := $(FLOW_WORK)/stamps/$(FLOW_VARIANT)
 
 # threads
 # Results repeat exactly only at a fixed thread count, so the counts are
-# pinned here and can't be changed from the command line. The two
-# revisions' detailed routing runs side by side in `make signoff`, on 6
-# threads for revision A and 8 for revision B, which has more to route. On
-# 14 threads alone a router took about 27 GB and kept about 10.5 cores busy.
+# pinned here and can't be changed from the command line. Detailed routing
+# gets more threads, and takes about 25 GB. It was pinned at 12 up to route
+# 05 and used about 10 cores of them; 14 leaves one core for the stages
+# that share the machine with it in `make signoff`. Side by side, on 6
+# threads for revision A and 8 for revision B, the two routers held 22 and
+# 23 GB in their first pass and filled the 47 GB machine, so the two
+# revisions route one after the other.
 override FLOW_THREADS := 8
-override ROUTE_THREADS := $(if $(filter b,$(REV)),8,6)
+override ROUTE_THREADS := 14
 
 # The platform overwrites DONT_USE_CELLS, so the whole list goes on the
 # command line. DFFHQx4 has no scan twin.
@@ -251,12 +254,13 @@ place-timing: $(FLOW_RESULTS)/3_place.odb
 	  RUN_SCRIPT=$(CURDIR)/scripts/place_timing.tcl RUN_LOG_NAME_STEM=place_timing_dp
 
 # Report the record loop's paths and the register files' clock gates at
-# the slow corner, on the database after the clock tree (LOOP_STAGE=4_cts)
-# or after global routing (LOOP_STAGE=5_1_grt).
+# the slow corner, on the database after the clock tree (LOOP_STAGE=4_cts),
+# after global routing (5_1_grt) or the final one with its SPEF (6_final).
 LOOP_STAGE ?= 4_cts
 .PHONY: loop-timing
 loop-timing:
-	TIMING_ODB=$(LOOP_STAGE).odb TIMING_SDC=$(if $(filter 4_cts,$(LOOP_STAGE)),4_cts.sdc,5_1_grt.sdc) $(ORFS_LAYOUT) run CORNERS= \
+	TIMING_ODB=$(LOOP_STAGE).odb TIMING_SDC=$(LOOP_STAGE).sdc \
+	  TIMING_SPEF=$(if $(filter 6_final,$(LOOP_STAGE)),$(FLOW_RESULTS)/6_final.spef) $(ORFS_LAYOUT) run CORNERS= \
 	  RUN_SCRIPT=$(CURDIR)/scripts/loop_timing.tcl RUN_LOG_NAME_STEM=loop_timing_$(LOOP_STAGE)
 
 # Write the feed points under the stand-in bump map from the floorplan's M9

@@ -1,7 +1,8 @@
 # Gaultheria-SRC record loop timing
 
 # Run it in the flow's environment with CORNERS empty, so that only the slow
-# libraries are read. TIMING_ODB and TIMING_SDC name files in RESULTS_DIR.
+# libraries are read. TIMING_ODB and TIMING_SDC name files in RESULTS_DIR,
+# and TIMING_SPEF, if set, the extracted parasitics of a routed database.
 # The database must hold a built clock tree.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(TIMING_ODB) $::env(TIMING_SDC)
@@ -9,7 +10,9 @@ set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
-if {[grt::have_routes]} {
+if {[info exists ::env(TIMING_SPEF)] && $::env(TIMING_SPEF) ne ""} {
+  read_spef $::env(TIMING_SPEF)
+} elseif {[grt::have_routes]} {
   estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement

@@ -4,12 +4,11 @@
 # the two share the machine:
 #   1. revision A through global placement, which gives revision B its
 #      netlist and chain order;
-#   2. each revision's clock tree, routing and final stages side by side,
-#      with the detailed routing thread counts that flow/flow.mk pins;
-#   3. each revision's sign-off once its final database is written, on 4
-#      threads for revision A, beside revision B's routing, and on 10 for
-#      revision B, whose sign-off waits for revision A's final database,
-#      its [frozen] start.
+#   2. revision A's clock tree, routing and sign-off, beside revision B's
+#      placement, clock tree and global routing;
+#   3. revision B's detailed routing starts only once revision A's has
+#      ended, since each takes about 25 GB, and revision B's sign-off waits
+#      for revision A's final database, which is its [frozen] start.
 # Each branch writes its own log in build/signoff/, and the last lines of a
 # failed step are printed. The exit status is non-zero if any step failed.
 set -uo pipefail
@@ -62,18 +61,29 @@ step a place-a REV=a place-gp-db || exit 1
 
 (
   status=0
-  step a final-a REV=a gds || status=1
+  step a route-a REV=a drt || status=1
+  touch "$marks/route-a.ended"
+  if [ $status -eq 0 ]; then
+    step a final-a REV=a gds || status=1
+  fi
   touch "$marks/final-a.ended"
-  step a signoff-a REV=a THREADS=4 signoff-revision || status=1
+  # Revision A is judged while revision B routes on 14 threads, so it gets
+  # the one core left and one more.
+  step a signoff-a REV=a THREADS=2 signoff-revision || status=1
   exit $status
 ) &
 branch_a=$!
 
 (
   status=0
-  step b final-b REV=b gds || status=1
+  step b grt-b REV=b grt || status=1
+  touch "$marks/grt-b.ended"
+  await route-a
+  if [ $status -eq 0 ]; then
+    step b final-b REV=b gds || status=1
+  fi
   await final-a
-  step b signoff-b REV=b THREADS=10 signoff-revision || status=1
+  step b signoff-b REV=b THREADS=14 signoff-revision || status=1
   exit $status
 ) &
 branch_b=$!
