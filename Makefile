@@ -33,6 +33,13 @@ RUN ?= this run
 release-table:
 	python3 scripts/release_table.py build/signoff/full-a/report.json build/signoff/full-b/report.json "$(RUN)"
 
+# power by group, and the top instances of each, from a signoff run's
+# report (REPORT, default revision A's full run)
+REPORT ?= build/signoff/full-a
+.PHONY: power-groups
+power-groups:
+	python3 scripts/power_groups.py $(REPORT) signoff/$(TOP).limits.toml
+
 # elapsed time, cores and peak memory of each flow stage of both revisions
 .PHONY: stage-times
 stage-times:

@@ -1,5 +1,40 @@
-Power 01: register-file activity on the workload
-================================================
+Power 01: release 1.0's power and the register files' activity
+==============================================================
+
+Release 1.0's power
+-------------------
+
+A clone of commit 7677ef3 built revision A to its final database with an
+empty build folder, as route 07 did, and its ``signoff run --only power``
+gave ``power_mw`` = 99.738 mW, release 1.0's figure to the third decimal
+(the rebuild's global routing, detailed routing passes and ECO also match
+route 07's lines). ``make power-groups`` on that report sorts
+``power/instances.tsv`` by kind::
+
+    figures: power_mw 99.74, internal_power_mw 64.04, switching_power_mw 6.01, leakage_power_mw 1.68,
+             clock_power_mw 6.82, sequential_power_mw 6.97, combinational_power_mw 4.54, macro_power_mw 81.41
+    group                          count  internal switching   leakage  total mW
+    register files, Liberty           12    51.805     0.056     1.547    53.408
+    clock gates                       65     0.037     0.005     0.000     0.042
+    clock tree buffers              1732     3.896     2.874     0.009     6.779
+    flops and lockup latches        8742     6.733     0.209     0.023     6.965
+    hold delay cells                4612     0.054     0.058     0.000     0.113
+    other logic                   134158     1.516     2.810     0.105     4.431
+    register files, the limits        12                                  28.000
+    standard-cell leakage 0.137 mW; instances 71.738 mW and the limits' 28.000 mW make 99.738 mW
+
+The twelve register files are 81.4 mW: 53.4 mW from their Liberty views,
+51.8 mW of it internal power on the clock pins (4.323 mW a file), and the
+28.0 mW that the specification adds to each instance (2.0 mW for a 64x64
+file, 3.0 mW for a 128x64 file) for the IR analysis. The added share does
+not follow activity, so 28.0 mW is a floor for every release. The top
+instances of each group are the register files (4.46 mW each), the
+register files' own clock buffers (``regfile_clkbuf_*``, 0.024 mW each,
+mostly switching on their 50 fF), bank and link port registers (about
+5 uW each) and the placement buffers of the widest nets (7 uW).
+
+Register-file activity
+----------------------
 
 Release 1.0 drives both clock pins of all twelve register files with the
 ungated ``core_clk``. Their Liberty views (``fakeregfile_64x64`` and
@@ -15,7 +50,7 @@ register file it counts the ``core_clk`` edges, the edges on which the read
 and write enables are high, with and without the reset cycles (the gates
 also open during reset), and the rising edges that reach the macro's own
 ``rclk`` and ``wclk`` pins, which must equal the enabled edges. It ran on
-the working tree of commit 7677ef3 with the gates in place and printed::
+the RTL of commit f3e3916 and printed::
 
     macro                           cycles   read rd+rst  write wr+rst rd+rst % wr+rst % ungated mW  gated mW
     g_bank[0].u_bank.u_records        9161   4129   4144   4129   4144    45.24    45.24      4.304     1.947
