@@ -10,6 +10,8 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 export TREE_SDC_FILE = $(PROJECT_DIR)/constraints/gaultheria_src.sdc
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export REGFILE_CLOCK_LEVELS = 2
+export REGFILE_WRITE_LEVELS = 4
+export REGFILE_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 export REGFILE_CLOCK_PEER = u_merge_gate
 export CLOCK_GATE_CELL = ICGx4_ASAP7_75t_L
 export CFG_ROOT_BUFFER = BUFx4_ASAP7_75t_L

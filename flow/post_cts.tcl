@@ -69,9 +69,15 @@ proc net_above {net} {
 # fed from a net of the tree farther up was clocked up to 42 ps after the
 # merge registers (its own delay is about 100 ps at the slow corner), and hold
 # repair on the write data then cost the record loop about 230 ps of setup
-# slack. The table RAMs' gates are fed REGFILE_CLOCK_LEVELS levels above the
-# register leaf nearest the pin. Each gate is placed beside its pin.
+# slack. The table RAMs' read gates are fed REGFILE_CLOCK_LEVELS levels above
+# the register leaf nearest the pin. Their write gates are fed
+# REGFILE_WRITE_LEVELS levels up through a buffer of their own: fed two levels
+# up, table RAM 0 was clocked 39 ps after the intake registers that launch
+# its write data, and the routed hold at its data pins fell to -0.6 ps at the
+# fast corner. Each gate is placed beside its pin.
 set dbu [$block getDbUnitsPerMicron]
+set buffer_master [[ord::get_db] findMaster $::env(REGFILE_CLOCK_BUFFER)]
+set ::regfile_clock_buffers 0
 set leaves_of [dict create]
 foreach entry $::regfile_clock_pins {
   lassign $entry inst_name pin gate_name root_name
@@ -106,23 +112,42 @@ foreach entry $::regfile_clock_pins {
   for {set level 0} {$level < $::env(REGFILE_CLOCK_LEVELS)} {incr level} {
     set parent [net_above $parent]
   }
+  set buffered 0
   if {[regexp {^(.*)\.u_records\.u_macro$} $inst_name -> bank]} {
     set peer [$block findInst $bank.$::env(REGFILE_CLOCK_PEER).u_cell]
     if {$peer eq "NULL" || [[$peer findITerm CLK] getNet] eq "NULL"} {
       utl::error FLW 613 "No clocked $::env(REGFILE_CLOCK_PEER) beside $inst_name."
     }
     set parent [[$peer findITerm CLK] getNet]
+  } elseif {$pin eq "wclk"} {
+    set parent $best
+    for {set level 0} {$level < $::env(REGFILE_WRITE_LEVELS)} {incr level} {
+      set parent [net_above $parent]
+    }
+    set buffered 1
   }
 
   # connect the gate and move it beside the pin
   set gate [$block findInst $gate_name]
-  [$gate findITerm CLK] connect $parent
   set master [$gate getMaster]
-  lassign [centre [$gate getBBox]] old_x old_y
   set box [$inst getBBox]
   set step [expr {round(1.5 * $dbu)}]
   set gate_x [expr {$x - [$box xMin] < [$box xMax] - $x ? $x - $step - [$master getWidth] : $x + $step}]
   set gate_y [expr {$y - [$master getHeight] / 2}]
+  if {$buffered} {
+    incr ::regfile_clock_buffers
+    set buffer [odb::dbInst_create $block $buffer_master regfile_clkbuf_$::regfile_clock_buffers]
+    set net [odb::dbNet_create $block regfile_clknet_$::regfile_clock_buffers]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    set buffer_x [expr {$gate_x < [$box xMin] ? $gate_x - [$buffer_master getWidth] : $gate_x + [$master getWidth]}]
+    $buffer setLocation $buffer_x $gate_y
+    $buffer setPlacementStatus PLACED
+    set parent $net
+  }
+  [$gate findITerm CLK] connect $parent
+  lassign [centre [$gate getBBox]] old_x old_y
   $gate setLocation $gate_x $gate_y
   $gate setPlacementStatus PLACED
   puts [format "%-44s %s on %s, fed from %s, moved %.1f um" $inst_name $pin $gate_name [$parent getName] \
