@@ -47,7 +47,10 @@ proc report_from {title pins} {
 }
 
 # clock arrival of the record RAMs against the merge registers
+# The worst slack is read first, since pin properties crash OpenSTA before
+# its first timing update on a database read with a SPEF.
 puts "== $::env(TIMING_ODB), slow corner, func mode"
+report_worst_slack -max
 foreach bank {0 4} {
   set macro "g_bank\\\[$bank\\\].u_bank.u_records.u_macro"
   foreach pin {rclk wclk} {

@@ -1,0 +1,152 @@
+Route 08: the gated register files through routing
+==================================================
+
+Route 08 built both revisions of the gated design in the working build,
+stage by stage, from commit 9b7fdd7's flow (the gates hung as clock tree 04
+chose, a hold margin of 18 ps) with the ECO of commit 3bd011a. It is a
+trial, not a release run: stages were restarted by hand, and the table
+RAMs' write gates changed between its two passes over revision A.
+
+Placement, clock tree and global routing
+----------------------------------------
+
+==================== ============= =============
+Stage, slow corner   Revision A    Revision B
+==================== ============= =============
+hold cells (tree)    6,313         5,859
+clock tree           +17.6 / +17.1 +28.9 / +15.6
+global route         +5.4 / +17.9  +7.2 / +18.0
+M2, M3 usage         50.7%, 39.2%  59.0%, 45.4%
+overflow             0             0
+==================== ============= =============
+
+Figures are setup / hold in ps, hold at the worst corner. Both revisions'
+scan chains traced and shifted their full length on the placed databases
+(``make scan-shift``).
+
+Side-by-side routing
+--------------------
+
+Revision A's router on 6 threads and revision B's on 8 started together.
+In their first pass they held 22.8 and 23.0 GB, and at 21:06 the machine
+reached 45.6 GB of its 47 GB, where a watchdog stopped revision A's
+router. The router's memory barely follows its thread count (26.5 GB on
+14 threads for revision A alone), so commit d090bd3 routes the revisions
+one after the other again, as route 07 did.
+
+Revision A, first pass
+----------------------
+
+Revision A's detailed routing on 14 threads took 39:03 with 12.5 cores
+busy and a peak of 26.5 GB, in six passes::
+
+    20067  2736  1898  41  ...  0
+
+The ECO on the routed database::
+
+    eco: routed         slow  setup    7.36 ps  hold   37.14 ps
+    eco: routed         fast  setup  299.56 ps  hold   -0.58 ps
+    eco: routed: 2 setup and 9 hold endpoints below their targets
+    eco: slew: 0 drivers of nets over 275.0 ps, 0 swapped
+    eco: setup vt: 2 endpoints worked, 2 cells changed
+    eco: hold vt: 9 endpoints worked, 8 cells changed
+    eco: after ECO      fast  setup  299.56 ps  hold    7.54 ps
+    eco: after ECO: 0 setup and 4 hold endpoints below their targets
+
+No clock cell was swapped. The hold misses were all on table RAM 0's
+write data pins (``wdata_in[11]``, ``[3]``, ``[6]`` and ``[0]``), launched
+by the intake's table registers at 128 ps and captured by the RAM's write
+clock at 167 ps at the fast corner, behind a gate fed two levels above the
+leaf. Commit 95ec72b feeds the table RAMs' write gates four levels up
+through a buffer of their own, which clocks them about 30 ps earlier at
+the fast corner (table RAM 0: write clock 148 ps, read clock 178 ps in
+revision B's tree), and leaves the read gates, whose enable is the tightest,
+two levels up.
+
+``signoff`` on this first database ran until it was stopped for the second
+pass, with 20 checks passed (lock, size, design, structure, grid,
+placement, crossings, equiv, lvs, power, routing, macros, ir, bench,
+electrical, parasitics, slack, corners, and the not-applicable frozen,
+rebuilt and antenna); drc, clocks, sdc, constrained, exceptions, coverage,
+mutants, faults, gatesim, levels, goals and record did not finish. Its
+power on the workload was 65.18 mW: 37.18 mW of instances, of which
+19.59 mW are the register files' Liberty power, and the limits' 28.0 mW.
+
+Revision A, second pass
+-----------------------
+
+With commit 95ec72b's tree (table RAM write gates four levels up through
+their own buffer), revision A's clock tree, global routing and detailed
+routing ran again on 14 threads, beside revision B's first routing
+attempt, which ran out of memory and was stopped. The routed database
+read setup +17.88 ps and hold +10.25 ps in the ECO's extraction, with 3
+hold endpoints under the ECO's 13 ps target and no Vt swap that passed
+the judgement, and no pin over the 275 ps slew target::
+
+    eco: routed         slow  setup   17.88 ps  hold   35.87 ps
+    eco: routed         fast  setup  312.42 ps  hold   10.25 ps
+    eco: routed: 0 setup and 3 hold endpoints below their targets
+    eco: slew: 0 drivers of nets over 275.0 ps, 0 swapped
+    eco: hold vt: 3 endpoints worked, 0 cells changed
+
+``signoff`` ran on its final database in two parts with their own
+``--out``, since a full run no longer fitted before the end of the session:
+power, slack, clocks, electrical, parasitics, corners, ir, sdc,
+constrained and exceptions passed, and ``goals`` passed its power item
+(65.209 mW, at most 80) and failed the four goals whose figures that part
+does not measure (the bench figures and the die area). Its figures::
+
+    power_mw=65.209 setup_slack_ns=0.017881 hold_slack_ns=0.010248
+    clock_slew_ps=32.495 clock_skew_ns=0.089 port_skew_ns=0.055 ir_drop_pct=1.073
+
+The worst setup path is ``_104976_/QN`` to bank 0's ``merge_claim[2]``
+(func, SS), the worst hold a scan path from link 1's ``slots[3][15]`` to
+bank 1's ``g_entry[44].age[0]`` SI (func and shift, FF), and the worst
+signal slew 240.5 ps at bank 2's record read gate enable. Port skew rose
+from release 1.0's 39.8 ps to 55 ps, against 62.5 ps. The own checks
+passed on the final database: the floorplan check (final utilization
+54.4%, ``core_clk`` insertion 206.4 to 324.1 ps, skew 117.7 ps), the
+four-state simulation, and the scan trace and shift of all eight chains.
+
+``make power-groups`` on that part's report, against release 1.0's::
+
+    group                        release 1.0  route 08 A
+    register files, Liberty           53.408      19.592
+    clock gates                        0.042       0.152
+    clock tree buffers                 6.779       6.459
+    flops and lockup latches           6.965       6.940
+    hold delay cells                   0.113       0.112
+    other logic                        4.431       3.955
+    register files, the limits        28.000      28.000
+    power_mw                          99.738      65.209
+
+The register files' clock pins came to 18.03 mW of internal power against
+the plan's 17.87 mW (``runs/power-01.rst``). The clock tree lost 0.3 mW
+with the register files' own clock buffers, and the gates cost 0.11 mW.
+
+The record loop on the final databases with their SPEF, slow corner, func
+mode (``make loop-timing LOOP_STAGE=6_final``), against release 1.0's
+rebuilt final database:
+
+================================ ============ ============
+Path, setup slack in ps          release 1.0  route 08 A
+================================ ============ ============
+bank 0 RAM / merge registers, ps 278 / 283    264 / 292
+bank 4 RAM / merge registers, ps 281 / 280    249 / 277
+record read row                  +151.1       +111.8
+record read enable               +274.9       +129.7
+record read gate enable          n/a          +222.7
+record read data to registers    +215.3       +212.7
+record write data                +308.0       +255.8
+record write gate enable         n/a          +566.6
+write in flight                  +331.6       +310.3
+table read gate enable           n/a          +34.9
+table write gate enable          n/a          +593.2
+table read data                  +758.7       +795.4
+================================ ============ ============
+
+The record RAMs are clocked 14 to 28 ps ahead of their merge registers.
+The read row and read enable lose what the earlier RAM clock takes, and
+keep over 110 ps. The table RAMs' read gate enable, the resolver's grant
+decoded by ``id[8:7]``, is the tightest gate enable at +34.9 ps, so the
+fine enable is kept.

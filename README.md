@@ -18,10 +18,14 @@ south pins.
 fresh clone of that commit, with an empty build folder and an empty HOME,
 built both revisions and gave SIGNOFF PASS for each (route 07,
 `runs/route-07.rst`), with the project's own checks passing beside it.
-Nothing stands in `signoff/pending`. The commits after 7677ef3 change only
-this README, `runs/`, `doc/design_review.rst` and `doc/integration.rst`,
-none of which the flow or `signoff` reads, so the release's flow is the
-flow of this checkout.
+Release 1.0 stays buildable from its commit: a clone of 7677ef3 rebuilt
+revision A and gave its power, 99.738 mW, to the third decimal
+(`runs/power-01.rst`).
+
+| Release | Commit | State |
+|---|---|---|
+| 1.0 | 7677ef3 | declared, route 07 |
+| 1.1 | not yet | in progress on main: register-file clock gating, the ECO kept off the clock network, a hold repair margin of 18 ps and the workload power goal of at most 80 mW; no clean `make signoff` of it has run yet |
 
 ![Routed layout of revision A](runs/route.png)
 
@@ -36,7 +40,7 @@ Revision B after detailed routing (route 07, commit 7677ef3): the same
 record RAMs and keep-out, and the second table-RAM pair closed up 9.936 um
 behind the first.
 
-## Targets and results
+## Targets and results of release 1.0
 
 Every figure comes from route 07: `make signoff SIGNOFF_ARGS=--record` in
 a fresh clone of commit 7677ef3, 06:29 to 11:35 (5 hours 5 minutes, peak
@@ -71,7 +75,7 @@ floorplan and scan checks in the same run.
 
 ## Status
 
-**Closed.** Both revisions meet every target of the specification in the
+**Release 1.0: closed.** Both revisions meet every target of the specification in the
 one release run, and `signoff` passed every check that applies: 27 for
 revision A and 28 for revision B, whose `frozen` check compared its
 netlist, pins and pin order with revision A's final database of the same
@@ -88,18 +92,41 @@ figures against `runs/signoff.csv`. `signoff lock` in the working checkout print
 LOCK PASS; the release run's clone had no lock to compare with, so its
 `lock` check was not applicable.
 
+**Release 1.1: open.** Commits f3e3916 to 95ec72b gate the register
+files' clocks, hang their gates on the register tree, keep the ECO off the
+clock network and judge each swap on every endpoint through it, repair hold
+to an 18 ps margin, and add a `power_mw` goal of at most 80 mW to both
+configurations. The locked testbench passes unchanged on the gated RTL (16
+of 16 runs), with 100% of lines and branches covered and 50 of 50 mutants
+caught, no survivor to list; the two planted gate faults fail the bench as
+they must. Route 08 (`runs/route-08.rst`) took both revisions through
+routing in the working build as a trial, not as one clean `make signoff`:
+
+- Revision A's second pass, with the current flow, signed off 19 of the
+  checks that it ran: power 65.2 mW on the workload against release 1.0's
+  99.7 mW, setup +17.9 ps and hold +10.3 ps in the ECO's view, and the own
+  checks passed (floorplan on the final database, four-state, scan trace
+  and shift).
+- Revision B's routing, ECO and sign-off are recorded in
+  `runs/route-08.rst` as far as they ran.
+
+What remains for release 1.1 is one `make signoff SIGNOFF_ARGS=--record`
+of a clean clone, then `make views` and `make views-check`, and this
+README's targets table from that run.
+
 **Open, and what limits it.**
-- Hold is met with +8.7 ps (A) and +7.7 ps (B) at the fast corner, under
-  the +10 ps aim. The ECO's hold swaps reach clock leaf buffers: a swap
-  that delays one endpoint's launch delays its neighbours' capture. In
-  revision B this took hold from +10.29 to +7.71 ps in the ECO's own view.
-  A trial with clock-network cells left out gave +9.71 ps (A) and
-  +10.48 ps (B) on copies of the routed databases; it is not in the
-  release (`runs/route-07.rst`). Sizing and buffering in the ECO stay off
-  (`ECO_RESIZE`), since their re-route of touched nets is not proved.
-- Revision B's signal slew is 306.4 of 320 ps at one pin, after repair to
-  224 ps at global routing (`SLEW_MARGIN` 30): the extracted slew of some
-  nets still reads far above the estimate.
+- Release 1.0's hold is met with +8.7 ps (A) and +7.7 ps (B) at the fast
+  corner, under the +10 ps aim, because its ECO's hold swaps reached
+  clock leaf buffers (`runs/route-07.rst`). The ECO now leaves every
+  driver of a clock net out, and route 08's revision A read +10.25 ps on
+  its routed database, where Vt swaps could not lift the last three
+  endpoints to the ECO's 13 ps target. Sizing and buffering in the ECO
+  stay off (`ECO_RESIZE`), since their re-route of touched nets is not
+  proved.
+- Revision B's signal slew in release 1.0 is 306.4 of 320 ps at one pin,
+  after repair to 224 ps at global routing (`SLEW_MARGIN` 30). The ECO
+  now swaps the drivers of pins over 275 ps, against the 288 ps aim; it
+  cannot resize, so a driver already in the fastest flavour stays.
 - Size: 64,577 placed cells against the plan's about 50,000 (see
   *Gaultheria-SRC specification*, section Size).
 - Paths through the register files rest on their typical-only timing
@@ -110,15 +137,18 @@ LOCK PASS; the release run's clone had no lock to compare with, so its
   (`doc/integration.rst`). The fast corner's view session read hold
   +8.70 ps for revision A, as `signoff` did, and +8.92 ps for revision B,
   1.2 ps above `signoff`'s +7.71 ps.
-- Detailed routing takes about 27 GB per revision, so the two never route
-  at once on the 47 GB machine, and the release run takes about 5 hours.
-  The router's memory grows during its passes; allocator retention is
-  suspected and not proved.
+- Detailed routing takes about 27 GB per revision on 14 threads, and
+  about 23 GB on 6 or 8, so the two revisions never route at once on the
+  47 GB machine (route 08 tried and ran out of memory). The release run
+  took about 5 hours in route 07, against the 4 hours aimed at; route 08's
+  revision A routed in 39 minutes alone, against 77 minutes beside revision
+  B's placement in route 07. The router's memory grows during its passes;
+  allocator retention is suspected and not proved.
 - In `test_mode` the resets bypass their synchronizers, and a ready output
   falls only with the first reset edge, so a tester must change a reset
   port only while no transfer is offered to that domain
   (`doc/interface.rst`).
-- CI takes about 26 minutes against the 20 aimed at; synthesis, the
+- CI takes about 22 minutes against the 20 aimed at; synthesis, the
   floorplan and global placement bound it.
 
 ## RTL freeze
@@ -161,23 +191,31 @@ The project needs these tools, as installed on the build machine:
 | `make check-floorplan` | the floorplan and scan targets on the placed database |
 | `make early` | `signoff --early` on the placed database |
 | `make scan-shift` | traces every scan chain against the chain file and shifts through it |
+| `make regfile-activity` | counts each register file's enabled clock edges on the workload, checks them against the edges at its clock pins, and prices them with the macros' Liberty energy |
+| `make loop-timing` | the record loop's paths and the register files' clock gates at the slow corner, after the clock tree (`LOOP_STAGE=4_cts`), global routing (`5_1_grt`) or on the final database with its SPEF (`6_final`) |
+| `make power-groups` | power by group and the top instances of each from a signoff report (`REPORT=`, default `build/signoff/full-a`) |
+| `make stage-times` | each flow stage's elapsed time, cores and peak memory, both revisions |
 | `make model` | the Murphi protocol models (outside CI) |
 
 Each own check has a target that runs it on a deliberately broken input and
 passes only when the check fails there: `make four-state-bad`,
 `make check-floorplan-bad`, `make feed-points-bad` (one feed point moved),
 `make scan-shift-bad` (a flop moved between chains), `make
-scan-order-bad` (two flops swapped in a chain) and `make views-check-bad`
-(one pin moved in a copy of revision B's LEF).
+scan-order-bad` (two flops swapped in a chain), `make views-check-bad`
+(one pin moved in a copy of revision B's LEF) and `make
+regfile-activity-bad` (a wrong bench path). `signoff`'s `faults` check
+plants two register-file read gates that open on the write enable
+(`tests/faults/`) and expects the bench to fail on each.
 
-`make ci` runs the function checks (lock, design, bench, coverage and
-mutants) beside the flow through global placement, then the floorplan
-check, `signoff --early` on that database, the broken floorplan case, the
-feed-point check and its broken case, and the four-state simulation and its
-broken case. `.ci/run` in a fresh clone of commit feb320b with an empty
-HOME printed "8 passed, 0 failed" in 26 minutes, with a global-routing
-trial on 4 threads beside it for part of the time. Synthesis, the
-floorplan and global placement bound it; the function checks finish beside them.
+`make ci` runs the function checks (lock, design, bench, coverage,
+mutants and faults) beside the flow through global placement, then the
+floorplan check, `signoff --early` on that database, the broken floorplan
+case, the feed-point check and its broken case, the four-state simulation
+and its broken case, and the register-file activity count and its broken
+case. `.ci/run` in a fresh clone of commit 6ae9046 with an empty HOME
+printed "10 passed, 0 failed" in 22 minutes, at a lower priority beside a
+detailed routing run on 14 threads. Synthesis, the floorplan and global
+placement bound it; the function checks finish beside them.
 
 The flow's thread counts are pinned in `flow/flow.mk`: 8 for every stage
 and 14 for detailed routing, which peaks at 27.8 GB. `make signoff` gives
