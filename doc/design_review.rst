@@ -319,11 +319,26 @@ change brings the failing cases below.
        merge gate, so that the RAM is clocked ahead of the merge registers
        by the merge subtree's buffers.
      - ``make loop-timing`` after the clock tree, against release 1.0's
-       tree; ``signoff`` ``slack``
+       tree (clock tree 04), and on route 08's final database of revision
+       A: record write data +255.8 ps, read data +212.7 ps, write in
+       flight +310.3 ps; ``signoff`` ``slack`` on that database, setup
+       +17.9 ps, passed
    * - G3
      - moderate
      - The table RAMs' read enable is the resolver's grant decoded by
        ``id[8:7]``, which reaches its gate late in the cycle.
      - Kept as the fine enable. Its slack is read after the clock tree and
        at sign-off, and a coarser enable (any grant) is the fallback.
-     - ``make loop-timing``; ``signoff`` ``slack``
+     - ``make loop-timing``: +33.6 ps after revision A's clock tree and
+       +34.9 ps on route 08's final database; ``signoff`` ``slack``
+   * - G4
+     - serious
+     - The table RAMs' write gates, fed where their read gates are, clock
+       the write pins 39 ps after the intake registers that launch the
+       write data, and the routed hold at those pins read -0.58 ps at the
+       fast corner in route 08.
+     - The write gates are fed four levels above the leaf through a
+       buffer of their own, about 30 ps earlier.
+     - route 08's second routing of revision A: hold +10.25 ps on the
+       routed database, +20.0 ps at the table RAMs' pins; ``signoff``
+       ``slack``, hold +10.2 ps, passed

@@ -90,11 +90,17 @@ the judgement, and no pin over the 275 ps slew target::
     eco: hold vt: 3 endpoints worked, 0 cells changed
 
 ``signoff`` ran on its final database in two parts with their own
-``--out``, since a full run no longer fitted before the end of the session:
-power, slack, clocks, electrical, parasitics, corners, ir, sdc,
-constrained and exceptions passed, and ``goals`` passed its power item
-(65.209 mW, at most 80) and failed the four goals whose figures that part
-does not measure (the bench figures and the die area). Its figures::
+``--out``, since a full run no longer fitted before the end of the session.
+The first part passed power, slack, clocks, electrical, parasitics,
+corners, ir, sdc, constrained and exceptions, and ``goals`` passed its
+power item (65.209 mW, at most 80) and failed the four goals whose figures
+that part does not measure (the bench figures and the die area). The
+second part passed drc, lvs, routing, macros, grid, placement, size,
+structure, equiv, crossings and gatesim (66,286 placed cells, 8,915 um2 of
+cells, 53.5% utilization, 0 router and 0 DRC violations). Lock, design,
+bench, coverage, mutants and faults ran on the RTL of this flow (16 of 16
+bench runs, 100% coverage, 50 of 50 mutants, 2 of 2 faults), and record
+and the release bars did not run. The figures of the first part::
 
     power_mw=65.209 setup_slack_ns=0.017881 hold_slack_ns=0.010248
     clock_slew_ps=32.495 clock_skew_ns=0.089 port_skew_ns=0.055 ir_drop_pct=1.073
@@ -107,6 +113,11 @@ from release 1.0's 39.8 ps to 55 ps, against 62.5 ps. The own checks
 passed on the final database: the floorplan check (final utilization
 54.4%, ``core_clk`` insertion 206.4 to 324.1 ps, skew 117.7 ps), the
 four-state simulation, and the scan trace and shift of all eight chains.
+
+.. image:: route-08.png
+
+Revision A's final database of the second pass, signal nets drawn
+(``scripts/layout_picture.tcl``).
 
 ``make power-groups`` on that part's report, against release 1.0's::
 
@@ -150,3 +161,28 @@ The read row and read enable lose what the earlier RAM clock takes, and
 keep over 110 ps. The table RAMs' read gate enable, the resolver's grant
 decoded by ``id[8:7]``, is the tightest gate enable at +34.9 ps, so the
 fine enable is kept.
+
+Revision B
+----------
+
+Revision B's tree and global routing came from the same flow as revision
+A's second pass, built on 2 threads in a scratch folder from revision B's
+placed database of this build and copied in (the flow's own count is 8,
+so a release run can differ slightly). Global routing read setup +16.1 ps
+and hold +18.0 ps with no overflow (M2 59.2%, M3 45.6%). Detailed routing
+on 14 threads needed seven passes in about 46 minutes, beside revision
+A's layout checks::
+
+    21126  3093  2333  54  5  5  0
+
+The ECO on the routed database::
+
+    eco: routed         slow  setup   26.11 ps  hold   34.36 ps
+    eco: routed         fast  setup  306.26 ps  hold   11.67 ps
+    eco: routed: 0 setup and 3 hold endpoints below their targets
+    eco: slew: 0 drivers of nets over 275.0 ps, 0 swapped
+    eco: hold vt: 3 endpoints worked, 1 cells changed
+    eco: Vt swaps       fast  setup  306.26 ps  hold   11.67 ps
+
+No clock cell was swapped, and no pin of revision B read over 275 ps in
+the ECO's extraction (release 1.0's sign-off read 306.4 ps on one).

@@ -65,6 +65,17 @@ route-07 B   ECO, GDS           +22.0 ps   0        +7.7 ps    0         0      
 route-07 B   sign-off           +22.0 ps   0        +7.7 ps    0         0       8,735 um2  7677ef3, route-07.rst
 route-07 A   ECO trial          +20.1 ps   0        +9.7 ps    0         n/a     n/a        7677ef3, route-07.rst
 route-07 B   ECO trial          +32.5 ps   0        +10.5 ps   0         n/a     n/a        7677ef3, route-07.rst
+power-01     sign-off, 1.0      n/a        n/a      n/a        n/a       n/a     n/a        7677ef3, power-01.rst
+cts-04 A     clock tree         +17.6 ps   0        +17.1 ps   n/a       n/a     n/a        9b7fdd7, cts-04.rst
+cts-04 B     clock tree         +28.9 ps   0        +15.6 ps   n/a       n/a     n/a        9b7fdd7, cts-04.rst
+route-08 A   global route       +5.4 ps    0        +17.9 ps   0         n/a     n/a        9b7fdd7, route-08.rst
+route-08 A   detailed route     +7.4 ps    0        -0.6 ps    0         0       n/a        9b7fdd7, route-08.rst
+route-08 A   ECO                +15.0 ps   0        +7.5 ps    0         n/a     n/a        3bd011a, route-08.rst
+route-08 B   global route       +7.2 ps    0        +18.0 ps   0         n/a     n/a        9b7fdd7, route-08.rst
+route-08 A2  detailed route     +17.9 ps   0        +10.3 ps   0         0       n/a        95ec72b, route-08.rst
+route-08 A2  sign-off, part     +17.9 ps   0        +10.2 ps   0         0       8,915 um2  95ec72b, route-08.rst
+route-08 B2  global route       +16.1 ps   0        +18.0 ps   0         n/a     n/a        95ec72b, route-08.rst
+route-08 B2  ECO                +26.1 ps   0        +11.7 ps   0         0       n/a        95ec72b, route-08.rst
 ===========  =================  =========  =======  =========  ========  ======  =========  ======================
 
 The placement runs time ideal clocks, and route-03's placement row too.
