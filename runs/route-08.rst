@@ -186,3 +186,30 @@ The ECO on the routed database::
 
 No clock cell was swapped, and no pin of revision B read over 275 ps in
 the ECO's extraction (release 1.0's sign-off read 306.4 ps on one).
+
+``signoff`` ran power, slack, clocks, electrical, parasitics, corners and
+ir on revision B's final database (its own ``--out``), and all seven
+passed::
+
+    power_mw=65.522 setup_slack_ns=0.026934 hold_slack_ns=0.009248
+    clock_slew_ps=32.37 clock_skew_ns=0.0896 port_skew_ns=0.0538 ir_drop_pct=0.9996
+
+Signal slew peaked at 238.8 ps (bank 4's ``done_head[21]`` SI, SS),
+under the 288 ps aim. The worst setup path runs from bank 0's
+``done_used[0]`` into table RAM 2's read gate enable (+26.9 ps), and the
+worst hold, +9.25 ps at FF in both modes, is the input port
+``req_addr[0]`` into the intake's ``table_addr[0]``, which the ECO's view
+read at 11.67 ps or more, so no swap was tried there. Revision B misses
+the +10 ps hold aim by 0.75 ps on that one input path. The other checks,
+``frozen`` among them, did not run on revision B in route 08.
+
+What route 08 leaves open
+-------------------------
+
+- Revision B's hold at ``req_addr[0]``, +9.25 ps against the +10 ps aim.
+  The ECO's own timing of input ports reads it about 2.4 ps higher than
+  ``signoff``, so the ECO does not work it.
+- Neither revision was built by one clean ``make signoff``; revision B's
+  tree and global routing ran on 2 threads against the flow's 8.
+- Port skew rose to 55 ps (A) and 54 ps (B) against 62.5 ps, from
+  release 1.0's 39.8 and 42.8 ps.

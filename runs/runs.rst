@@ -76,6 +76,7 @@ route-08 A2  detailed route     +17.9 ps   0        +10.3 ps   0         0      
 route-08 A2  sign-off, part     +17.9 ps   0        +10.2 ps   0         0       8,915 um2  95ec72b, route-08.rst
 route-08 B2  global route       +16.1 ps   0        +18.0 ps   0         n/a     n/a        95ec72b, route-08.rst
 route-08 B2  ECO                +26.1 ps   0        +11.7 ps   0         0       n/a        95ec72b, route-08.rst
+route-08 B2  sign-off, part     +26.9 ps   0        +9.2 ps    0         n/a     n/a        95ec72b, route-08.rst
 ===========  =================  =========  =======  =========  ========  ======  =========  ======================
 
 The placement runs time ideal clocks, and route-03's placement row too.

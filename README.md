@@ -102,17 +102,29 @@ caught, no survivor to list; the two planted gate faults fail the bench as
 they must. Route 08 (`runs/route-08.rst`) took both revisions through
 routing in the working build as a trial, not as one clean `make signoff`:
 
-- Revision A's second pass, with the current flow, signed off 19 of the
-  checks that it ran: power 65.2 mW on the workload against release 1.0's
-  99.7 mW, setup +17.9 ps and hold +10.3 ps in the ECO's view, and the own
-  checks passed (floorplan on the final database, four-state, scan trace
-  and shift).
-- Revision B's routing, ECO and sign-off are recorded in
-  `runs/route-08.rst` as far as they ran.
+| Figure (route 08, `signoff` in parts) | Release 1.0, A | Route 08, A | Route 08, B |
+|---|---|---|---|
+| power on the workload, TT (goal at most 80 mW, aim 72) | 99.7 mW | 65.2 mW | 65.5 mW |
+| setup, func, SS | +20.1 ps | +17.9 ps | +26.9 ps |
+| hold, FF (aim +10 ps) | +8.7 ps | +10.2 ps | +9.2 ps |
+| signal slew (B aim 288 ps) | 256.4 ps | 240.5 ps | 238.8 ps |
+| clock slew | 35.2 ps | 32.5 ps | 32.4 ps |
+| port skew | 39.8 ps | 55 ps | 54 ps |
+| IR drop | 1.68% | 1.07% | 1.00% |
+| placed cells | 64,577 | 66,286 | not run |
 
-What remains for release 1.1 is one `make signoff SIGNOFF_ARGS=--record`
-of a clean clone, then `make views` and `make views-check`, and this
-README's targets table from that run.
+Revision A passed every check of the two parts that ran (power, timing,
+electrical, IR, DRC, LVS, routing, placement, equivalence and the rest)
+but `goals`, whose power item passed and whose four other items failed
+because that part measured none of their figures, and it passed the own
+checks on its final database. Revision B ran only the power,
+timing, electrical and IR checks, and its hold misses the +10 ps aim by
+0.75 ps on one input port path (`req_addr[0]`), which the ECO's own
+timing reads 2.4 ps higher.
+
+What remains for release 1.1 is revision B's hold at that port, one `make
+signoff SIGNOFF_ARGS=--record` of a clean clone, then `make views` and
+`make views-check`, and this README's targets table from that run.
 
 **Open, and what limits it.**
 - Release 1.0's hold is met with +8.7 ps (A) and +7.7 ps (B) at the fast
@@ -127,6 +139,8 @@ README's targets table from that run.
   after repair to 224 ps at global routing (`SLEW_MARGIN` 30). The ECO
   now swaps the drivers of pins over 275 ps, against the 288 ps aim; it
   cannot resize, so a driver already in the fastest flavour stays.
+- Port skew rose from 39.8 ps (A) and 42.8 ps (B) in release 1.0 to 55
+  and 54 ps in route 08, against 62.5 ps. Its cause is not yet read.
 - Size: 64,577 placed cells against the plan's about 50,000 (see
   *Gaultheria-SRC specification*, section Size).
 - Paths through the register files rest on their typical-only timing
