@@ -170,8 +170,8 @@ A's second pass, built on 2 threads in a scratch folder from revision B's
 placed database of this build and copied in (the flow's own count is 8,
 so a release run can differ slightly). Global routing read setup +16.1 ps
 and hold +18.0 ps with no overflow (M2 59.2%, M3 45.6%). Detailed routing
-on 14 threads needed seven passes in about 46 minutes, beside revision
-A's layout checks::
+on 14 threads needed seven passes in 44:32 (11.5 cores, 25.7 GB peak),
+beside revision A's layout checks::
 
     21126  3093  2333  54  5  5  0
 
@@ -202,6 +202,25 @@ worst hold, +9.25 ps at FF in both modes, is the input port
 read at 11.67 ps or more, so no swap was tried there. Revision B misses
 the +10 ps hold aim by 0.75 ps on that one input path. The other checks,
 ``frozen`` among them, did not run on revision B in route 08.
+
+Stage times
+-----------
+
+``make stage-times`` at the end of route 08 (elapsed, cores busy, peak
+memory; revision A's stages from its second pass, revision B's tree and
+global routing from the scratch build on 2 threads)::
+
+    stage              revision A               revision B
+    1_2_yosys          0:02:49  1.1   0.7 GB    (revision A's)
+    3_3_place_gp       0:03:39  2.2   1.5 GB    0:04:16  2.3   1.6 GB
+    4_1_cts            0:09:48  1.3   1.7 GB    0:12:40  1.0   1.7 GB
+    5_1_grt            0:12:19  2.7   2.5 GB    0:29:57  1.2   2.5 GB
+    5_2_route          0:49:21 10.7  26.2 GB    0:44:32 11.5  25.7 GB
+    6_report           0:04:21  1.3   2.7 GB    0:03:52  1.6   2.7 GB
+    sum of stages      1:28:49                  1:41:56
+
+Revision A's second routing ran beside revision B's first attempt and
+took 49:21; its first, alone on the machine, took 39:03.
 
 What route 08 leaves open
 -------------------------
