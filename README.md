@@ -162,8 +162,6 @@ signoff SIGNOFF_ARGS=--record` of a clean clone, then `make views` and
   falls only with the first reset edge, so a tester must change a reset
   port only while no transfer is offered to that domain
   (`doc/interface.rst`).
-- CI takes about 22 minutes against the 20 aimed at; synthesis, the
-  floorplan and global placement bound it.
 
 ## RTL freeze
 
@@ -226,10 +224,11 @@ mutants and faults) beside the flow through global placement, then the
 floorplan check, `signoff --early` on that database, the broken floorplan
 case, the feed-point check and its broken case, the four-state simulation
 and its broken case, and the register-file activity count and its broken
-case. `.ci/run` in a fresh clone of commit 6ae9046 with an empty HOME
-printed "10 passed, 0 failed" in 22 minutes, at a lower priority beside a
-detailed routing run on 14 threads. Synthesis, the floorplan and global
-placement bound it; the function checks finish beside them.
+case. `.ci/run` in a fresh clone of commit d61aad4 with an empty HOME
+printed "10 passed, 0 failed" in 15.5 minutes on an otherwise idle machine
+(22 minutes for commit 6ae9046, at a lower priority beside a detailed
+routing run). Synthesis, the floorplan and global placement bound it; the
+function checks finish beside them.
 
 The flow's thread counts are pinned in `flow/flow.mk`: 8 for every stage
 and 14 for detailed routing, which peaks at 27.8 GB. `make signoff` gives
