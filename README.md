@@ -250,7 +250,7 @@ threads. Each step's time and peak memory is in `runs/route-07.rst`.
 |---|---|
 | `rtl/` | the SystemVerilog RTL, one module per file |
 | `tb/` | the testbench, the reference model and the register-file models |
-| `tests/` | the four-state and scan shift simulations, and the broken inputs in `tests/cases/` |
+| `tests/` | the four-state, scan shift and register-file activity simulations, the broken inputs in `tests/cases/` and the planted faults in `tests/faults/` |
 | `model/` | the Murphi models |
 | `constraints/` | the SDC for both modes |
 | `flow/` | the flow settings and Tcl hooks |
