@@ -1,8 +1,19 @@
 # Gaultheria-SRC post-route ECO
 
+# The routed database is read without the flow's SDC, since that SDC's
+# port budgets refer to registers chosen after the clock tree: the ECO's
+# SDC is that SDC with the reference registers chosen again on the routed
+# wires (eco_reference.tcl).
+set eco_dir [file dirname [file normalize [info script]]]
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design [file tail $::env(ECO_INPUT)] 5_1_grt.sdc
-set_propagated_clock [all_clocks]
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_INPUT)
+if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
+  source $::env(LAYER_PARASITICS_FILE)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
 set block [ord::get_db_block]
 
 # Targets in ps. Sign-off reads slack a few ps away from this session's
@@ -298,8 +309,52 @@ proc net_pins {} {
   return $pins
 }
 
+# Write and read the ECO's SDC: the flow's SDC with each clock's port
+# budgets referred to the register that the project SDC chooses at the
+# fast corner on the routed wires, as sign-off does in its fast session.
+proc read_eco_sdc {} {
+  global spef
+  set script [file join $::eco_dir eco_reference.tcl]
+  set log $::env(LOG_DIR)/5_2_eco_reference.log
+  set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
+  exec env ECO_SPEF=$spef $openroad -no_init -no_splash -threads $::env(NUM_CORES) -exit $script > $log 2>@1
+  set references [dict create]
+  set input [open $log r]
+  foreach line [split [read $input] \n] {
+    if {[regexp {^eco_reference: (\S+) (\S+) (.+)$} $line -> clock mean pin]} {
+      dict set references $clock $pin
+      puts "eco: port budgets of $clock refer to $pin (fast mean [format %.1f $mean] ps)"
+    }
+  }
+  close $input
+  set input [open $::env(RESULTS_DIR)/5_1_grt.sdc r]
+  set lines [split [read $input] \n]
+  close $input
+  set output [open $::env(RESULTS_DIR)/5_2_eco.sdc w]
+  set changed 0
+  foreach line $lines {
+    if {[regexp {get_clocks \{([^\}]+)\}\].*-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> clock old]} {
+      if {![dict exists $references $clock]} {
+        error "eco_reference.tcl chose no reference register for $clock"
+      }
+      set line [string map [list "-reference_pin \[get_pins \{$old\}\]" \
+        "-reference_pin \[get_pins \{[dict get $references $clock]\}\]"] $line]
+      incr changed
+    }
+    puts $output $line
+  }
+  close $output
+  if {!$changed} {
+    error "the flow's SDC has no port delay with a reference register"
+  }
+  puts "eco: $changed port delays of the flow's SDC referred again in 5_2_eco.sdc"
+  read_sdc $::env(RESULTS_DIR)/5_2_eco.sdc
+}
+
 # timing of the routed database
 extract_routed
+read_eco_sdc
+set_propagated_clock [all_clocks]
 report_slacks "routed"
 set pins_before [net_pins]
 set masters_before [dict create]

@@ -59,7 +59,7 @@ FLOORPLAN_INPUTS := flow/config.mk flow/pins.tcl flow/floorplan.tcl flow/macros.
 PLACE_INPUTS := flow/config.mk flow/scan_stitch.tcl flow/connect_supply.tcl
 CTS_INPUTS := flow/config.mk flow/layout.mk flow/pre_cts.tcl flow/post_cts.tcl constraints/$(TOP).sdc
 ROUTE_INPUTS := flow/config.mk flow/layout.mk flow/global_route.tcl
-ECO_INPUTS := flow/config.mk flow/layout.mk flow/eco.tcl flow/eco_apply.tcl constraints/$(TOP).sdc
+ECO_INPUTS := flow/config.mk flow/layout.mk flow/eco.tcl flow/eco_reference.tcl flow/eco_apply.tcl constraints/$(TOP).sdc
 FINISH_INPUTS := flow/config.mk flow/layout.mk flow/final_rc.tcl
 FLOW_STAGES := synth constraints floorplan place cts route eco finish
 
