@@ -226,9 +226,87 @@ What route 08 leaves open
 -------------------------
 
 - Revision B's hold at ``req_addr[0]``, +9.25 ps against the +10 ps aim.
-  The ECO's own timing of input ports reads it about 2.4 ps higher than
-  ``signoff``, so the ECO does not work it.
+  The cause is read below: the ECO timed the input port against another
+  reference register than ``signoff`` did. Commit 3b6f17a changes the
+  ECO; route 08's databases were not built again with it.
 - Neither revision was built by one clean ``make signoff``; revision B's
   tree and global routing ran on 2 threads against the flow's 8.
 - Port skew rose to 55 ps (A) and 54 ps (B) against 62.5 ps, from
-  release 1.0's 39.8 and 42.8 ps.
+  release 1.0's 39.8 and 42.8 ps. The cause is read below; nothing in the
+  flow was changed for it.
+
+Port budgets in the ECO, read after route 08
+--------------------------------------------
+
+The SDC refers each port budget to the register nearest the mean clock
+arrival (``at_mean_arrival``). ``signoff`` reads the SDC in one session a
+corner, so each corner gets its own register. The flow reads it once after
+the clock tree with both corners loaded, writes the register it chose into
+its SDC, and the ECO read that SDC. On revision B's final database, with
+``signoff``'s fast-corner parasitics in OpenSTA:
+
+=================================================  ==========  ==========
+Reference register, ``core_clk``                   FF early    FF late
+=================================================  ==========  ==========
+``g_bank[3].u_bank.g_entry[27].state[2]`` (flow)   162.2 ps    186.3 ps
+``u_resolver.stage6_addr[7]`` (``signoff``, FF)    153.8 ps    175.5 ps
+=================================================  ==========  ==========
+
+The mean at FF is 164.6 ps. Against the flow's register, ``req_addr[0]``
+had about 8.4 ps more hold than ``signoff`` gave it (9.25 ps), so the ECO
+never counted it below its 13 ps target; the 11.67 ps that the ECO printed
+was another endpoint.
+
+Commit 3b6f17a reads the routed database without an SDC, extracts it, and
+runs the project SDC in a session of the fast corner alone
+(``flow/eco_reference.tcl``), which chooses ``signoff``'s fast-corner
+register; the ECO then reads the flow's SDC with that register put in. Run
+on route 08's routed databases in scratch builds (the ECO stage only, not
+the rest of the flow):
+
+- Revision B: the chosen registers were ``u_resolver.stage6_addr[7]``
+  (``core_clk``) and ``u_config.axil_rdata[18]`` (``cfg_clk``), the ones in
+  ``signoff``'s fast-corner SDC. The ECO then read ``req_addr[0]`` at
+  9.25 ps, as ``signoff`` does, and swapped eight buffers to RVT:
+  ``input1233`` (``req_addr[0]``), six other input buffers and
+  ``place8183`` on ``scan_en``. Its worst fast-corner hold after the swaps
+  was 9.27 ps, on ``scan_en`` into a victim entry's scan enable, a path
+  that the flow's mode times and neither sign-off mode does.
+- Revision A: the chosen registers were ``g_bank[4].u_bank.g_entry[58].age[1]``
+  and ``u_config.axil_arready``, again ``signoff``'s fast-corner ones. No
+  cell was swapped, and the ECO's worst slacks stayed at +17.88 ps setup
+  and +10.25 ps hold.
+
+The slow corner is timed against the same fast-corner register, so port
+setup paths read a few ps away from ``signoff``'s slow session. In
+OpenSTA on revision B's final database with ``signoff``'s SS parasitics,
+the tightest setup path from an input had 146.4 ps of slack (into
+``u_resolver.cpl_race``) and the tightest into an output 252.4 ps
+(``req_id[2]``).
+
+Port skew, read after route 08
+------------------------------
+
+OpenSTA at TT, on ``signoff``'s TT parasitics, gave each ``core_clk``
+register that an input reaches or that drives an output (266 in the
+rebuild of release 1.0 in ``runs/power-01.rst``, 267 in route 08's
+revision A) its clock arrival:
+
+======================================  ==============  ==============
+Port registers at TT                    release 1.0     route 08 A
+======================================  ==============  ==============
+mean of all                             210.5 ps        216.2 ps
+intake, behind its write gate (68)      185.8 to 227.5  177.7 to 236.4
+link receivers (77 and 76), mean        220.3 ps        231.3 ps
+resolver (47), mean                     210.1 ps        219.6 ps
+earliest register below the mean        24.7 ps         38.5 ps
+======================================  ==============  ==============
+
+The port skew is set by the intake's gated registers, which hang on the
+intake write gate's own subtree and arrive earliest. In route 08 the
+register tree reached the port registers about 6 ps later on average
+(the receivers 11 ps later), and the intake's earliest register came
+8 ps earlier, since its subtree spread wider. ``signoff`` read 38.9 ps at
+TT and 53.8 ps at SS on revision B. The gate's own arrival stayed at
+100.8 ps. Nothing was changed for it: the figure is within the 62.5 ps
+limit.
