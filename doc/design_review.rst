@@ -322,7 +322,9 @@ change brings the failing cases below.
        tree (clock tree 04), and on route 08's final database of revision
        A: record write data +255.8 ps, read data +212.7 ps, write in
        flight +310.3 ps; ``signoff`` ``slack`` on that database, setup
-       +17.9 ps, passed
+       +17.9 ps, passed; the same on route 09's final databases (release
+       1.1): A as route 08, B +286.1, +244.5 and +329.1 ps, ``signoff``
+       setup +17.9 ps (A) and +26.9 ps (B), passed
    * - G3
      - moderate
      - The table RAMs' read enable is the resolver's grant decoded by
@@ -330,7 +332,8 @@ change brings the failing cases below.
      - Kept as the fine enable. Its slack is read after the clock tree and
        at sign-off, and a coarser enable (any grant) is the fallback.
      - ``make loop-timing``: +33.6 ps after revision A's clock tree and
-       +34.9 ps on route 08's final database; ``signoff`` ``slack``
+       +34.9 ps on route 08's final database; on route 09's, +34.9 ps (A)
+       and +26.9 ps (B); ``signoff`` ``slack``, passed in route 09
    * - G4
      - serious
      - The table RAMs' write gates, fed where their read gates are, clock
@@ -341,4 +344,5 @@ change brings the failing cases below.
        buffer of their own, about 30 ps earlier.
      - route 08's second routing of revision A: hold +10.25 ps on the
        routed database, +20.0 ps at the table RAMs' pins; ``signoff``
-       ``slack``, hold +10.2 ps, passed
+       ``slack``, hold +10.2 ps, passed; route 09 (release 1.1):
+       ``signoff`` hold +10.2 ps (A) and +11.7 ps (B), passed

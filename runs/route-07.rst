@@ -209,3 +209,42 @@ compares the figures with ``runs/signoff.csv`` as the run wrote it::
     PASS  record       19 of 19 items passed, 0 s
     SIGNOFF PASS gaultheria_src: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS gaultheria_src_b: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+Targets table of release 1.0
+----------------------------
+
+The README's targets table of release 1.0 as it stood while release 1.0
+was current (``make release-table RUN="route 07"`` and the own checks of
+the same run), kept here once release 1.1 replaced it::
+
+
+    Every figure comes from route 07: `make signoff SIGNOFF_ARGS=--record` in
+    a fresh clone of commit 7677ef3, 06:29 to 11:35 (5 hours 5 minutes, peak
+    27.8 GB). The `signoff` rows are `make release-table RUN="route 07"` on
+    that run's two reports; the rows marked *own check* are the project's
+    floorplan and scan checks in the same run.
+
+    | Target | Specification | Revision A | Revision B |
+    |---|---|---|---|
+    | allocations per 1,000 cycles | at least 1,000 | 1,000 | 1,000 |
+    | completions per 1,000 cycles | at least 571 | 571 | 571 |
+    | final vote to completion | at most 8 cycles | 7 cycles | 7 cycles |
+    | RTL lines and branches covered | at least 90% | 100%, 100% | 100%, 100% |
+    | mutants caught, all and control | 26 of 30 and 14 of 20 | 100% and 100% | 100% and 100% |
+    | setup, 800 MHz, both modes, SS/TT/FF | met | +20.1 ps (func/SS) | +22.0 ps (func/SS) |
+    | hold, both modes, SS/TT/FF | met | +8.7 ps (func/FF) | +7.7 ps (func/FF) |
+    | port register skew, `core_clk` | at most 62.5 ps | 39.8 ps | 42.8 ps |
+    | clock slew | at most 60 ps | 35.2 ps | 32.6 ps |
+    | signal slew | at most 320 ps | 256.4 ps (func/FF), 0 pins over | 306.4 ps (func/SS), 0 pins over |
+    | static IR drop | at most 3% per rail | 1.68% VDD, 1.51% VSS | 1.56% VDD, 1.57% VSS |
+    | DRC, routing, LVS | clean | 0, 0, pass | 0, 0, pass |
+    | outline | A 23,148 um2, B 93% of A (21,527 um2) | 23,147 um2 | 21,524 um2 (189.810 x 113.400 um) |
+    | placed cells | about 50,000 | 64,577 | 64,401 |
+    | power on the workload, TT | n/a | 99.7 mW | 100.1 mW |
+    | verdict | SIGNOFF PASS | PASS | PASS |
+    | starting utilization (own check) | 50% (A), about 55% (B) | 50.0% | 53.8% |
+    | final utilization (own check) | n/a | 53.6% | 57.7% |
+    | SLVT share of cells (own check) | at most 35% | 12.4% | 12.4% |
+    | scan chains within 5% (own check) | 8 chains | 1,092 to 1,093 flops, 0.1% | same chains, 0.1% |
+    | `core_clk` insertion and skew (own check) | n/a | 211.7 to 321.6 ps, 110.0 ps | 216.0 to 335.5 ps, 119.5 ps |
+    | pins of the kept edges | revision B as revision A | n/a | 364 of 364 signal pins with the same layer and shapes on the same edge (144 west, 76 north, 144 south); `signoff` `frozen` pins and pin order pass |

@@ -77,6 +77,16 @@ route-08 A2  sign-off, part     +17.9 ps   0        +10.2 ps   0         0      
 route-08 B2  global route       +16.1 ps   0        +18.0 ps   0         n/a     n/a        95ec72b, route-08.rst
 route-08 B2  ECO                +26.1 ps   0        +11.7 ps   0         0       n/a        95ec72b, route-08.rst
 route-08 B2  sign-off, part     +26.9 ps   0        +9.2 ps    0         n/a     n/a        95ec72b, route-08.rst
+route-09 A   clock tree         +21.2 ps   0        +17.9 ps   n/a       n/a     n/a        3b6f17a, route-09.rst
+route-09 A   global route       +8.8 ps    0        +18.0 ps   0         n/a     n/a        3b6f17a, route-09.rst
+route-09 A   detailed route     +17.9 ps   0        +10.3 ps   0         0       n/a        3b6f17a, route-09.rst
+route-09 A   ECO, GDS           +17.9 ps   0        +10.3 ps   0         0       n/a        3b6f17a, route-09.rst
+route-09 A   sign-off           +17.9 ps   0        +10.2 ps   0         0       8,915 um2  3b6f17a, route-09.rst
+route-09 B   clock tree         +7.3 ps    0        +17.5 ps   n/a       n/a     n/a        3b6f17a, route-09.rst
+route-09 B   global route       +16.1 ps   0        +18.0 ps   0         n/a     n/a        3b6f17a, route-09.rst
+route-09 B   detailed route     +26.9 ps   0        +4.5 ps    0         0       n/a        3b6f17a, route-09.rst
+route-09 B   ECO, GDS           +26.9 ps   0        +9.3 ps    0         0       n/a        3b6f17a, route-09.rst
+route-09 B   sign-off           +26.9 ps   0        +11.7 ps   0         0       8,876 um2  3b6f17a, route-09.rst
 ===========  =================  =========  =======  =========  ========  ======  =========  ======================
 
 The placement runs time ideal clocks, and route-03's placement row too.
@@ -103,6 +113,13 @@ session's extraction), and its sign-off rows ``signoff``'s. The two "ECO
 trial" rows are the ECO with clock-network cells left out of its hold
 swaps, run on copies of route 07's routed databases; that change is not
 in the release.
+
+Route 09 is the release run of release 1.1: one ``make signoff`` of both
+revisions from a clean clone of commit 3b6f17a, which gave SIGNOFF PASS for
+both in 1 hour 51 minutes. As in route 07, its detailed-route and ECO rows
+are the ECO session's own readings in the flow's mode, where ``scan_en``
+is free: revision B's +4.5 and +9.3 ps of hold are ``scan_en`` into a
+scan enable, a path that neither sign-off mode times.
 
 Cts-02 and route-b-01 are the exploratory builds of revisions A and B on
 one machine, stopped after global routing. Grid-01 is a static drop
