@@ -188,6 +188,30 @@ their merge registers (revision A's bank 0: RAM 263.7 ps, merge entries
 292.4 to 295.4 ps; revision B's bank 0: 258.6 against 283.8 ps). The tightest gate enable is table RAM 2's read gate,
 which is also revision B's worst setup path at sign-off.
 
+Views and release bars
+----------------------
+
+After the run, ``make views`` in the run's clone wrote both revisions'
+hand-off views from the final databases, each corner in a session of its
+own. ``make views-check`` loaded all four Liberty views in OpenSTA (400
+pins each) and compared the two LEF abstracts: 144 west, 76 north and 144
+south signal pins with the same layer and shapes in both. ``make
+views-check-bad`` failed on its copy with one pin moved, as it must. The
+fast-corner view sessions read hold +10.25 ps (A) and +7.30 ps (B); the
+latter's two worst paths are inputs timed with no driving cell
+(``req_valid`` into ``u_intake.request_taken``, ``req_addr[0]`` into
+``table_addr[0]``), read again in OpenSTA with the view's SPEF and SDC.
+
+``signoff run CONFIG --release -j 7`` then judged each revision again in
+the clone, on the same final databases, with its own ``--out``
+(``build/signoff/release-a`` and ``release-b``); the two ran side by side
+from 03:09 to 03:24 and 03:22. ``record`` compares the figures with
+``runs/signoff.csv`` as the run wrote it::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS gaultheria_src: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+    SIGNOFF PASS gaultheria_src_b: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
 What route 09 leaves open
 -------------------------
 

@@ -14,39 +14,42 @@ B gives up 7% of the width at the east edge (189.810 x 113.400 um) and
 keeps revision A's netlist, constraints, chain order and west, north and
 south pins.
 
-**Release 1.0 is declared on commit 7677ef3.** One `make signoff` in a
+**Release 1.1 is declared on commit 3b6f17a.** One `make signoff` in a
 fresh clone of that commit, with an empty build folder and an empty HOME,
-built both revisions and gave SIGNOFF PASS for each (route 07,
-`runs/route-07.rst`), with the project's own checks passing beside it.
-Release 1.0 stays buildable from its commit: a clone of 7677ef3 rebuilt
-revision A and gave its power, 99.738 mW, to the third decimal
-(`runs/power-01.rst`).
+built both revisions in 1 hour 51 minutes and gave SIGNOFF PASS for each
+(route 09, `runs/route-09.rst`), with the project's own checks passing
+beside it. Release 1.1 gates the register files' clocks, which takes
+power on the workload from 99.7 mW to 65.2 mW (revision A) and from
+100.1 mW to 65.5 mW (revision B). Release 1.0 stays declared on commit
+7677ef3 and buildable from it: a clone of 7677ef3 rebuilt revision A and
+gave its power, 99.738 mW, to the third decimal (`runs/power-01.rst`).
 
-| Release | Commit | State |
-|---|---|---|
-| 1.0 | 7677ef3 | declared, route 07 |
-| 1.1 | not yet | in progress on main: register-file clock gating, the ECO kept off the clock network, a hold repair margin of 18 ps and the workload power goal of at most 80 mW; no clean `make signoff` of it has run yet |
+| Release | Commit | Run | What it holds |
+|---|---|---|---|
+| 1.0 | 7677ef3 | route 07 (`runs/route-07.rst`, with its targets table) | both revisions signed off; register files on the ungated clock |
+| 1.1 | 3b6f17a | route 09 (`runs/route-09.rst`) | register-file clock gating hung on the register tree, the ECO kept off the clock network and timing port budgets as sign-off's fast corner does, a hold repair margin of 18 ps, and a `power_mw` goal of at most 80 mW in both configurations |
 
 ![Routed layout of revision A](runs/route.png)
 
-Revision A after detailed routing (route 07, commit 7677ef3): the eight
+Revision A after detailed routing (route 09, commit 3b6f17a): the eight
 record RAMs in back-to-back pairs across the north, the 19 x 19 um
 keep-out at 40% of revision A's width on the centerline, and the four
 address-table RAMs in the south-east.
 
 ![Routed layout of revision B](runs/route_b.png)
 
-Revision B after detailed routing (route 07, commit 7677ef3): the same
+Revision B after detailed routing (route 09, commit 3b6f17a): the same
 record RAMs and keep-out, and the second table-RAM pair closed up 9.936 um
 behind the first.
 
-## Targets and results of release 1.0
+## Targets and results of release 1.1
 
-Every figure comes from route 07: `make signoff SIGNOFF_ARGS=--record` in
-a fresh clone of commit 7677ef3, 06:29 to 11:35 (5 hours 5 minutes, peak
-27.8 GB). The `signoff` rows are `make release-table RUN="route 07"` on
-that run's two reports; the rows marked *own check* are the project's
-floorplan and scan checks in the same run.
+Every figure comes from route 09: `make signoff SIGNOFF_ARGS=--record` in
+a fresh clone of commit 3b6f17a, 01:09 to 03:00 (1 hour 51 minutes, peak
+27.5 GB in one step). The `signoff` rows are `make release-table
+RUN="route 09"` on that run's two reports; the rows marked *own check* are
+the project's floorplan and scan checks in the same run, and the aims are
+those that the release set itself beside the specification's limits.
 
 | Target | Specification | Revision A | Revision B |
 |---|---|---|---|
@@ -55,109 +58,91 @@ floorplan and scan checks in the same run.
 | final vote to completion | at most 8 cycles | 7 cycles | 7 cycles |
 | RTL lines and branches covered | at least 90% | 100%, 100% | 100%, 100% |
 | mutants caught, all and control | 26 of 30 and 14 of 20 | 100% and 100% | 100% and 100% |
-| setup, 800 MHz, both modes, SS/TT/FF | met | +20.1 ps (func/SS) | +22.0 ps (func/SS) |
-| hold, both modes, SS/TT/FF | met | +8.7 ps (func/FF) | +7.7 ps (func/FF) |
-| port register skew, `core_clk` | at most 62.5 ps | 39.8 ps | 42.8 ps |
-| clock slew | at most 60 ps | 35.2 ps | 32.6 ps |
-| signal slew | at most 320 ps | 256.4 ps (func/FF), 0 pins over | 306.4 ps (func/SS), 0 pins over |
-| static IR drop | at most 3% per rail | 1.68% VDD, 1.51% VSS | 1.56% VDD, 1.57% VSS |
+| setup, 800 MHz, both modes, SS/TT/FF (aim +10 ps) | met | +17.9 ps (func/SS) | +26.9 ps (func/SS) |
+| hold, both modes, SS/TT/FF (aim +10 ps) | met | +10.2 ps (func/FF) | +11.7 ps (func/FF) |
+| port register skew, `core_clk` | at most 62.5 ps | 54.7 ps | 53.8 ps |
+| clock slew | at most 60 ps | 32.5 ps | 32.4 ps |
+| signal slew (B aim 288 ps) | at most 320 ps | 240.5 ps (func/SS), 0 pins over | 238.8 ps (func/SS), 0 pins over |
+| static IR drop | at most 3% per rail | 0.83% VDD, 1.07% VSS | 0.98% VDD, 1.00% VSS |
 | DRC, routing, LVS | clean | 0, 0, pass | 0, 0, pass |
 | outline | A 23,148 um2, B 93% of A (21,527 um2) | 23,147 um2 | 21,524 um2 (189.810 x 113.400 um) |
-| placed cells | about 50,000 | 64,577 | 64,401 |
-| power on the workload, TT | n/a | 99.7 mW | 100.1 mW |
+| placed cells | about 50,000 | 66,286 | 65,826 |
+| power on the workload, TT (goal at most 80 mW, aim 72) | n/a | 65.2 mW (release 1.0: 99.7) | 65.5 mW (release 1.0: 100.1) |
 | verdict | SIGNOFF PASS | PASS | PASS |
-| starting utilization (own check) | 50% (A), about 55% (B) | 50.0% | 53.8% |
-| final utilization (own check) | n/a | 53.6% | 57.7% |
-| SLVT share of cells (own check) | at most 35% | 12.4% | 12.4% |
+| starting utilization (own check) | 50% (A), about 55% (B) | 49.9% | 53.8% |
+| final utilization (own check) | n/a | 54.4% | 58.4% |
+| SLVT share of cells (own check) | at most 35% | 10.8% | 10.9% |
 | scan chains within 5% (own check) | 8 chains | 1,092 to 1,093 flops, 0.1% | same chains, 0.1% |
-| `core_clk` insertion and skew (own check) | n/a | 211.7 to 321.6 ps, 110.0 ps | 216.0 to 335.5 ps, 119.5 ps |
+| `core_clk` insertion and skew (own check) | n/a | 206.4 to 324.1 ps, 117.7 ps | 201.1 to 326.3 ps, 125.2 ps |
 | pins of the kept edges | revision B as revision A | n/a | 364 of 364 signal pins with the same layer and shapes on the same edge (144 west, 76 north, 144 south); `signoff` `frozen` pins and pin order pass |
 
 ## Status
 
-**Release 1.0: closed.** Both revisions meet every target of the specification in the
-one release run, and `signoff` passed every check that applies: 27 for
-revision A and 28 for revision B, whose `frozen` check compared its
-netlist, pins and pin order with revision A's final database of the same
-run. The own checks passed on both: the floorplan check on the placed and
-the final database, the feed points against the configuration, the
-four-state simulation from both resets, and the scan trace and shift of
-every chain. `make views` wrote both revisions' hand-off views from the
-run's final databases, `make views-check` loaded all four Liberty views in
+**Release 1.1: closed.** Both revisions meet every target of the
+specification in the one release run, and `signoff` passed every check
+that applies: 28 for each revision, with revision B's `frozen` check
+comparing its netlist, pins and pin order with revision A's final
+database of the same run (0 changes). Power on the workload is 65.2 mW
+(A) and 65.5 mW (B) against the 80 mW goal and the 72 mW aim. Setup and
+hold are at least +10 ps at every corner and in both modes (the tightest
+is revision A's hold, +10.2 ps), and revision B's signal slew is 238.8 ps
+against the 288 ps aim. The own checks passed on both revisions: the
+floorplan check on the placed and the final database, the feed points
+against the configuration, the four-state simulation from both resets,
+and the scan trace and shift of every chain. `make views` in the run's
+clone wrote both revisions' hand-off views from the run's final
+databases, and `make views-check` loaded all four Liberty views in
 OpenSTA (400 pins each) and found the two LEF abstracts' 364 signal pins
-the same in layer, shape and edge, and `make views-check-bad` failed on a
+the same in layer, shape and edge; `make views-check-bad` failed on a
 copy with one pin moved. `signoff run --release` on the same databases
 afterwards also gave SIGNOFF PASS for both, with `record` comparing the
-figures against `runs/signoff.csv`. `signoff lock` in the working checkout printed
-LOCK PASS; the release run's clone had no lock to compare with, so its
-`lock` check was not applicable.
+figures against `runs/signoff.csv` (19 of 19). `signoff lock`
+in the working checkout printed LOCK PASS; the release run's clone had no
+lock to compare with, so its `lock` check was not applicable.
 
-**Release 1.1: open.** Commits f3e3916 to 95ec72b gate the register
-files' clocks, hang their gates on the register tree, keep the ECO off the
-clock network and judge each swap on every endpoint through it, repair hold
-to an 18 ps margin, and add a `power_mw` goal of at most 80 mW to both
-configurations. The locked testbench passes unchanged on the gated RTL (16
-of 16 runs), with 100% of lines and branches covered and 50 of 50 mutants
-caught, no survivor to list; the two planted gate faults fail the bench as
-they must. Route 08 (`runs/route-08.rst`) took both revisions through
-routing in the working build as a trial, not as one clean `make signoff`:
-
-| Figure (route 08, `signoff` in parts) | Release 1.0, A | Route 08, A | Route 08, B |
-|---|---|---|---|
-| power on the workload, TT (goal at most 80 mW, aim 72) | 99.7 mW | 65.2 mW | 65.5 mW |
-| setup, func, SS | +20.1 ps | +17.9 ps | +26.9 ps |
-| hold, FF (aim +10 ps) | +8.7 ps | +10.2 ps | +9.2 ps |
-| signal slew (B aim 288 ps) | 256.4 ps | 240.5 ps | 238.8 ps |
-| clock slew | 35.2 ps | 32.5 ps | 32.4 ps |
-| port skew | 39.8 ps | 55 ps | 54 ps |
-| IR drop | 1.68% | 1.07% | 1.00% |
-| placed cells | 64,577 | 66,286 | not run |
-
-Revision A passed every check of the two parts that ran (power, timing,
-electrical, IR, DRC, LVS, routing, placement, equivalence and the rest)
-but `goals`, whose power item passed and whose four other items failed
-because that part measured none of their figures, and it passed the own
-checks on its final database. Revision B ran only the power,
-timing, electrical and IR checks, and its hold misses the +10 ps aim by
-0.75 ps on one input port path (`req_addr[0]`), which the ECO's own
-timing reads 2.4 ps higher.
-
-What remains for release 1.1 is revision B's hold at that port, one `make
-signoff SIGNOFF_ARGS=--record` of a clean clone, then `make views` and
-`make views-check`, and this README's targets table from that run.
+The locked testbench passes unchanged on the gated RTL (16 of 16 runs),
+with 100% of lines and branches covered and every mutant caught, so no
+survivor is listed; the two planted gate faults (`tests/faults/`) fail the
+bench as they must. The record loop's paths before and after the gating,
+the gates' enables and slacks, and the ECO's before and after are in
+`runs/cts-04.rst` and `runs/route-08.rst`; power by group before and after
+is in `runs/power-01.rst` and `runs/route-09.rst`.
 
 **Open, and what limits it.**
-- Release 1.0's hold is met with +8.7 ps (A) and +7.7 ps (B) at the fast
-  corner, under the +10 ps aim, because its ECO's hold swaps reached
-  clock leaf buffers (`runs/route-07.rst`). The ECO now leaves every
-  driver of a clock net out, and route 08's revision A read +10.25 ps on
-  its routed database, where Vt swaps could not lift the last three
-  endpoints to the ECO's 13 ps target. Sizing and buffering in the ECO
-  stay off (`ECO_RESIZE`), since their re-route of touched nets is not
-  proved.
-- Revision B's signal slew in release 1.0 is 306.4 of 320 ps at one pin,
-  after repair to 224 ps at global routing (`SLEW_MARGIN` 30). The ECO
-  now swaps the drivers of pins over 275 ps, against the 288 ps aim; it
-  cannot resize, so a driver already in the fastest flavour stays.
-- Port skew rose from 39.8 ps (A) and 42.8 ps (B) in release 1.0 to 55
-  and 54 ps in route 08, against 62.5 ps. Its cause is not yet read.
-- Size: 64,577 placed cells against the plan's about 50,000 (see
+- Revision A's hold, +10.2 ps, meets the +10 ps aim by 0.25 ps. Three
+  endpoints stay under the ECO's 13 ps target, where Vt swaps find no
+  cell to change; sizing and buffering in the ECO stay off
+  (`ECO_RESIZE`), since their re-route of touched nets is not proved.
+- Port skew is 54.7 ps (A) and 53.8 ps (B) against 62.5 ps (release 1.0:
+  39.8 and 42.8 ps). The intake's registers behind its write gate arrive
+  earliest, and the register tree reaches the other port registers about
+  6 ps later than in release 1.0 (`runs/route-08.rst`, *Port skew*).
+  Nothing was changed for it.
+- The ECO times the slow corner's port budgets against the fast corner's
+  reference register, so port setup reads a few ps away from `signoff`'s
+  slow session; the tightest port setup path has 146 ps of slack.
+- The clock tree inserts about 1,800 more hold cells than in release 1.0
+  (6,334 against 4,494 in revision A), at 0.11 mW in all.
+- Size: 66,286 placed cells against the plan's about 50,000 (see
   *Gaultheria-SRC specification*, section Size).
 - Paths through the register files rest on their typical-only timing
   views, so their figures are estimates; `signoff` says so in its notes.
+  The register files' power is what their Liberty views and the
+  specification's added figure give, also an estimate.
 - Completions per 1,000 cycles sit at the target, 571, with no margin.
 - The Liberty views are written from an SDC without input driving cells,
   so the chip's own drivers add their delay at the top
   (`doc/integration.rst`). The fast corner's view session read hold
-  +8.70 ps for revision A, as `signoff` did, and +8.92 ps for revision B,
-  1.2 ps above `signoff`'s +7.71 ps.
+  +10.25 ps for revision A, as `signoff` did, and +7.30 ps for revision B,
+  4.4 ps under `signoff`'s +11.67 ps: its two worst paths are inputs
+  (`req_valid` into the intake's `request_taken`, `req_addr[0]` into
+  `table_addr[0]`) whose ports switch with no slew there, against the
+  session's own reference register, clocked at 145.4 ps.
 - Detailed routing takes about 27 GB per revision on 14 threads, and
   about 23 GB on 6 or 8, so the two revisions never route at once on the
-  47 GB machine (route 08 tried and ran out of memory). The release run
-  took about 5 hours in route 07, against the 4 hours aimed at; route 08's
-  revision A routed in 39 minutes alone, against 77 minutes beside revision
-  B's placement in route 07. The router's memory grows during its passes;
-  allocator retention is suspected and not proved.
+  47 GB machine (route 08 tried and ran out of memory). The router's
+  memory grows during its passes; allocator retention is suspected and not
+  proved.
 - In `test_mode` the resets bypass their synchronizers, and a ready output
   falls only with the first reset edge, so a tester must change a reset
   port only while no transfer is offered to that domain
@@ -231,18 +216,20 @@ routing run). Synthesis, the floorplan and global placement bound it; the
 function checks finish beside them.
 
 The flow's thread counts are pinned in `flow/flow.mk`: 8 for every stage
-and 14 for detailed routing, which peaks at 27.8 GB. `make signoff` gives
-revision A's `signoff` run 2 threads, beside revision B's detailed
-routing, and revision B's 14. Results repeat exactly only at fixed
-counts. In route 07 the whole `make signoff` took 5 hours 5 minutes.
-Revision A took 7:03 for synthesis, 4:10 for the floorplan, 16:29 for
-placement, 9:32 for the clock tree, 13:22 for global routing and 1:17:01
-for detailed routing (27.1 GB in the router), then 19:20 for the ECO,
-fill, the final report and the GDS, and 1:44:20 for its own checks and
-`signoff` run on 2 threads (9.0 GB). Revision B's detailed routing took
-1:54:50 and started when revision A's ended, so that the two never
-overlap on the 47 GB machine; its `signoff` run took 31:05 on 14
-threads. Each step's time and peak memory is in `runs/route-07.rst`.
+and 14 for detailed routing and the ECO, which peak at 27.5 GB. `make
+signoff` gives revision A's `signoff` run 2 threads, beside revision B's
+detailed routing, and revision B's 14. Results repeat exactly only at
+fixed counts. In route 09 the whole `make signoff` took 1 hour 51
+minutes, against the 4 hours aimed at. Revision A took 3:25 for
+synthesis, 1:23 for the floorplan, 6:54 for placement, 4:53 for the clock
+tree, 5:37 for global routing and 33:09 for detailed routing (26.1 GB in
+the router), then 7:13 for the ECO, fill, the final report and the GDS,
+and 39:51 for its own checks and `signoff` run on 2 threads (9.0 GB).
+Revision B's detailed routing took 36:30 and started when revision A's
+ended, so that the two never overlap on the 47 GB machine; its own checks
+and `signoff` run took 9:50 on 14 threads. Each step's time and peak
+memory is in `runs/route-09.rst`; route 07 took 5 hours 5 minutes for the
+same steps (`runs/route-07.rst`).
 
 ## Repository
 
