@@ -209,10 +209,9 @@ mutants and faults) beside the flow through global placement, then the
 floorplan check, `signoff --early` on that database, the broken floorplan
 case, the feed-point check and its broken case, the four-state simulation
 and its broken case, and the register-file activity count and its broken
-case. `.ci/run` in a fresh clone of commit d61aad4 with an empty HOME
-printed "10 passed, 0 failed" in 15.5 minutes on an otherwise idle machine
-(22 minutes for commit 6ae9046, at a lower priority beside a detailed
-routing run). Synthesis, the floorplan and global placement bound it; the
+case. `.ci/run` in a fresh clone of commit 0e7ada1 with an empty HOME
+printed "10 passed, 0 failed" in 9.6 minutes on an otherwise idle machine
+(15.5 minutes for commit d61aad4 in an earlier session). Synthesis, the floorplan and global placement bound it; the
 function checks finish beside them.
 
 The flow's thread counts are pinned in `flow/flow.mk`: 8 for every stage
