@@ -222,3 +222,12 @@ What route 09 leaves open
   read in ``runs/route-08.rst``; nothing was changed for it.
 - The clock tree inserts about 1,800 more hold cells than in release 1.0
   (A: 6,334 against 4,494), at 0.11 mW in all.
+- The next power after the register files is the flops' clock pins
+  (6.94 mW) and the clock tree (6.46 mW, revision A). Of revision A's
+  8,740 scan flops, 3,113 sit behind a clock gate (the 48 victim entries,
+  the banks' merge and in-flight gates, the intake's write gate) and 5,627
+  on the free tree; 4,529 of those have an enable that synthesis built as
+  a hold multiplexer (``$_DFFE_`` and ``$_SDFFE_`` in their names), read
+  by walking each flop's clock net up to a gate or the port on the final
+  database. Gating them needs their enables' activity on the workload,
+  which was not measured; release 1.1 met its 72 mW aim without them.

@@ -123,6 +123,11 @@ is in `runs/power-01.rst` and `runs/route-09.rst`.
   slow session; the tightest port setup path has 146 ps of slack.
 - The clock tree inserts about 1,800 more hold cells than in release 1.0
   (6,334 against 4,494 in revision A), at 0.11 mW in all.
+- The flops' clock pins (6.9 mW) and the clock tree (6.5 mW) are the
+  next power after the register files: 4,529 of revision A's 5,627 flops
+  on the ungated tree have an enable built as a hold multiplexer
+  (`runs/route-09.rst`). Their enables' activity was not measured, and no
+  further gating was tried once the 72 mW aim was met.
 - Size: 66,286 placed cells against the plan's about 50,000 (see
   *Gaultheria-SRC specification*, section Size).
 - Paths through the register files rest on their typical-only timing
