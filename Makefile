@@ -25,6 +25,7 @@ SIGNOFF_SIMULATIONS := four-state scan-shift-final
 # stage fragments
 -include model/model.mk
 -include flow/flow.mk
+-include flow/eco.mk
 
 # the README's targets table from both revisions' signoff reports, after
 # make signoff; RUN names the run in the table's last column

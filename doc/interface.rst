@@ -380,8 +380,19 @@ Registers
      - ``CONFLICTS``
      - R
      - completions taken whose record had a conflict
+   * - 0x038
+     - ``RACES``
+     - R
+     - completions taken with ``cpl_race`` set, timeouts included
+       (release 1.2)
 
 The counters are 32 bits wide, wrap, and are cleared by a core reset.
+A completion is taken on a ``core_clk`` edge with ``cpl_valid`` and
+``cpl_ready`` both high. ``RACES`` lets software count the completions that
+raced a writeback in flight, as ``CONFLICTS`` counts conflicts. It is new in
+release 1.2, which adds it to release 1.1 by an ECO. Release 1.1 lacks
+it: there the offset 0x038 is not mapped, so a read or a write to it is
+answered ``SLVERR``.
 ``ERROR`` lives in the core domain. A core reset clears it, and a
 configuration reset does not. Writing 1 to a bit clears it in the first
 ``core_clk`` cycle of the write's ``cfg_clk`` cycle. An error in that same

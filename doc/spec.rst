@@ -13,6 +13,23 @@ The block is one flat level, ``gaultheria_src``, in ASAP7 at 800 MHz
 (SS, 0.63 V, 100 C), with twelve register-file macros. What the ports and
 registers do is specified in *Gaultheria-SRC interface*.
 
+Releases
+--------
+
+============ ===============================================================
+Release      Content
+============ ===============================================================
+1.1          the block as specified here, without ``RACES``
+1.2          release 1.1 with the ``RACES`` counter at 0x038, added by an
+             ECO on release 1.1's routed layouts
+============ ===============================================================
+
+``RACES`` counts the completions taken with ``cpl_race`` set, timeouts
+included. The resolver registers a count strobe on the transfer edge, as it
+does for ``CONFLICTS``, and core control adds it to the counter one cycle
+later. The counter lives in the core domain with the other counters.
+Release 1.2 changes no port, no other register and no port budget.
+
 Targets
 -------
 

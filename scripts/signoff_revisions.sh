@@ -8,7 +8,11 @@
 #      placement, clock tree and global routing;
 #   3. revision B's detailed routing starts only once revision A's has
 #      ended, since each takes about 25 GB, and revision B's sign-off waits
-#      for revision A's final database, which is its [frozen] start.
+#      for revision A's final database, which is its [frozen] start;
+#   4. the release 1.2 ECO: the patched copy is synthesized and compared
+#      with revision A's netlist beside revision A's routing, and each
+#      revision's ECO follows its own sign-off. Revision A's ECO routing
+#      waits for revision B's detailed routing to end, for memory.
 # Each branch writes its own log in build/signoff/, and the last lines of a
 # failed step are printed. The exit status is non-zero if any step failed.
 set -uo pipefail
@@ -56,7 +60,7 @@ if [ "$revisions" != " a b " ]; then
   exit $status
 fi
 
-rm -f "$logs"/make-a.log "$logs"/make-b.log "$logs"/make-a.time "$logs"/make-b.time
+rm -f "$logs"/make-[abe].log "$logs"/make-[abe].time
 step a place-a REV=a place-gp-db || exit 1
 
 (
@@ -70,9 +74,21 @@ step a place-a REV=a place-gp-db || exit 1
   # Revision A is judged while revision B routes on 14 threads, so it gets
   # the one core left and one more.
   step a signoff-a REV=a THREADS=2 signoff-revision || status=1
+  await cones
+  await final-b
+  step a eco-a REV=a eco-gds || status=1
+  step a eco-signoff-a REV=a THREADS=7 eco-signoff-revision || status=1
   exit $status
 ) &
 branch_a=$!
+
+(
+  status=0
+  step e cones eco-cones || status=1
+  touch "$marks/cones.ended"
+  exit $status
+) &
+branch_e=$!
 
 (
   status=0
@@ -82,15 +98,20 @@ branch_a=$!
   if [ $status -eq 0 ]; then
     step b final-b REV=b gds || status=1
   fi
+  touch "$marks/final-b.ended"
   await final-a
   step b signoff-b REV=b THREADS=14 signoff-revision || status=1
+  await cones
+  step b eco-b REV=b eco-gds || status=1
+  step b eco-signoff-b REV=b THREADS=7 eco-signoff-revision || status=1
   exit $status
 ) &
 branch_b=$!
 
 status=0
+wait $branch_e || status=1
 wait $branch_a || status=1
 wait $branch_b || status=1
 echo "signoff: peak memory and time of each branch's steps:"
-cat "$logs/make-a.time" "$logs/make-b.time"
+cat "$logs/make-e.time" "$logs/make-a.time" "$logs/make-b.time"
 exit $status

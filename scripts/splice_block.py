@@ -21,7 +21,7 @@ with open(block_path) as handle:
 # compare or replace it
 if check:
     if lines[first + 1:last] != block:
-        sys.exit(f"{config_path}: the {marker} differ from {block_path}; run make feed-points")
+        sys.exit(f"{config_path}: the {marker} differ from {block_path}; run the make target that writes it")
     print(f"{config_path}: the {marker} match {block_path}")
 else:
     lines[first + 1:last] = block

@@ -1,0 +1,158 @@
+# Gaultheria-SRC release 1.2 ECO targets
+
+# Release 1.2 adds the RACES counter to release 1.1 by ECO. The patches in
+# eco/ go into a copy of the RTL and testbench under build/eco/src, the copy
+# is synthesized with the flow's settings, and the changed cones are applied
+# to each revision's final database in the variant eco_a or eco_b.
+ECO_WORK := build/eco
+ECO_SYNTH := $(FLOW_WORK)/results/asap7/$(TOP)/eco
+ECO_VARIANT := eco_$(REV)
+ECO_RESULTS := $(FLOW_WORK)/results/asap7/$(TOP)/$(ECO_VARIANT)
+ECO_LOGS := $(FLOW_WORK)/logs/asap7/$(TOP)/$(ECO_VARIANT)
+ECO_CONFIG := signoff/$(TOP)$(if $(filter b,$(REV)),_b)_eco.toml
+ECO_STAMP = scripts/content_stamp.sh
+
+# patched copy
+.PHONY: eco-source
+eco-source:
+	scripts/eco_source.sh
+
+# synthesis of the patched copy, with the flow's settings
+ECO_RTL = $(addprefix $(ECO_WORK)/src/,$(RTL_FILES))
+.PHONY: eco-synth
+eco-synth: eco-source
+	$(ECO_STAMP) $(ECO_WORK)/synth.sha $(ECO_RTL) flow/config.mk flow/eco.mk
+	$(MAKE) --no-print-directory $(ECO_SYNTH)/1_2_yosys.v
+
+$(ECO_SYNTH)/1_2_yosys.v: $(ECO_WORK)/synth.sha
+	$(ORFS) FLOW_VARIANT=eco VERILOG_FILES="$(addprefix $(CURDIR)/,$(ECO_RTL))" clean_synth
+	$(ORFS) FLOW_VARIANT=eco VERILOG_FILES="$(addprefix $(CURDIR)/,$(ECO_RTL))" do-yosys-canonicalize do-yosys
+
+# cone comparison against release 1.1's netlist, for both revisions
+ECO_LIBERTY = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_nldm_*.lib*) \
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
+.PHONY: eco-cones
+eco-cones: eco-synth
+	$(MAKE) --no-print-directory REV=a synth
+	$(ECO_STAMP) $(ECO_WORK)/cones.sha $(FLOW_RESULTS_A)/1_2_yosys.v $(ECO_SYNTH)/1_2_yosys.v scripts/eco_cones.py
+	$(MAKE) --no-print-directory $(ECO_WORK)/eco_patch.tcl
+
+$(ECO_WORK)/eco_patch.tcl: $(ECO_WORK)/cones.sha
+	python3 scripts/eco_cones.py $(FLOW_RESULTS_A)/1_2_yosys.v $(ECO_SYNTH)/1_2_yosys.v $@.new $(ECO_WORK)/eco_cones.txt $(ECO_LIBERTY)
+	mv $@.new $@
+
+# the ECO on a revision's final database
+# eco_function.tcl applies the patch, places, stitches, clocks and repairs,
+# and writes the placed database. eco_route.tcl then routes only the
+# changed nets and fills the gaps.
+.PHONY: eco-place eco-route eco-final eco-gds
+eco-place: eco-cones
+	$(MAKE) --no-print-directory REV=$(REV) final
+	$(ECO_STAMP) $(ECO_WORK)/function-$(REV).sha $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc \
+	  $(FLOW_RESULTS)/scan_chains.txt $(ECO_WORK)/eco_patch.tcl flow/eco_function.tcl flow/config.mk flow/layout.mk
+	$(MAKE) --no-print-directory REV=$(REV) $(ECO_RESULTS)/5_3_eco_placed.odb
+
+$(ECO_RESULTS)/5_3_eco_placed.odb: $(ECO_WORK)/function-$(REV).sha
+	@mkdir -p $(ECO_RESULTS)
+	rm -f $@
+	ECO_INPUT=$(FLOW_RESULTS)/6_final.odb ECO_SDC=$(FLOW_RESULTS)/6_final.sdc ECO_PATCH=$(CURDIR)/$(ECO_WORK)/eco_patch.tcl \
+	  ECO_CHAINS=$(FLOW_RESULTS)/scan_chains.txt ECO_CHAINS_OUT=$(ECO_RESULTS)/scan_chains.txt \
+	  ECO_FILL_OUT=$(ECO_RESULTS)/eco_fill_removed.txt ECO_LOG=$(ECO_RESULTS)/eco_function.txt \
+	  ECO_NETS_OUT=$(ECO_RESULTS)/eco_nets.txt ECO_EXCEPT_OUT=$(ECO_RESULTS)/eco_except.toml \
+	  ECO_ENDPOINTS_OUT=$(ECO_RESULTS)/eco_endpoints.txt ECO_OUTPUT=$@ \
+	  $(ORFS_LAYOUT) FLOW_VARIANT=$(ECO_VARIANT) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/eco_function.tcl RUN_LOG_NAME_STEM=5_3_eco_function
+
+eco-route: eco-place
+	$(ECO_STAMP) $(ECO_WORK)/route-$(REV).sha $(ECO_RESULTS)/5_3_eco_placed.odb $(ECO_RESULTS)/eco_nets.txt flow/eco_route.tcl
+	$(MAKE) --no-print-directory REV=$(REV) $(ECO_RESULTS)/5_route.odb
+
+$(ECO_RESULTS)/5_route.odb: $(ECO_WORK)/route-$(REV).sha
+	rm -f $@
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
+	rm -f $(ECO_RESULTS)/eco_extra_nets.txt
+	for attempt in 1 2 3 4; do \
+	  ECO_INPUT=$(ECO_RESULTS)/5_3_eco_placed.odb ECO_NETS=$(ECO_RESULTS)/eco_nets.txt ECO_EXTRA_NETS=$(ECO_RESULTS)/eco_extra_nets.txt \
+	    ECO_OUTPUT=$@ $(ORFS_LAYOUT) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ROUTE_THREADS) run \
+	    RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route_$$attempt && exit 0; \
+	  pin=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(ECO_LOGS)/5_5_eco_route_$$attempt.log); \
+	  test -n "$$pin" || exit 1; \
+	  echo "eco-route: attempt $$attempt stopped at $$pin without access, whose net is routed again next"; \
+	  echo "$$pin" >> $(ECO_RESULTS)/eco_extra_nets.txt; \
+	done; exit 1
+
+# The frozen check's exceptions of the revision's ECO configuration come
+# from the ECO run: eco-except writes them into the configuration, and
+# eco-except-check fails where the configuration's copy differs.
+.PHONY: eco-except eco-except-check
+eco-except: eco-place
+	python3 scripts/splice_block.py $(ECO_CONFIG) "frozen except" $(ECO_RESULTS)/eco_except.toml
+
+eco-except-check: eco-place
+	python3 scripts/splice_block.py $(ECO_CONFIG) "frozen except" $(ECO_RESULTS)/eco_except.toml --check
+
+eco-final: eco-route
+	$(ECO_STAMP) $(ECO_WORK)/finish-$(REV).sha $(ECO_RESULTS)/5_route.odb flow/final_rc.tcl flow/config.mk flow/layout.mk
+	$(MAKE) --no-print-directory REV=$(REV) $(ECO_RESULTS)/6_final.odb
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_WORK)/finish-$(REV).sha
+	$(ORFS_LAYOUT) FLOW_VARIANT=$(ECO_VARIANT) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+eco-gds: eco-final
+	$(MAKE) --no-print-directory REV=$(REV) $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
+	$(ORFS_LAYOUT) FLOW_VARIANT=$(ECO_VARIANT) do-gds
+
+# own checks on the ECO database: floorplan and targets, scan trace and
+# shift of every chain with the new flops, and the four-state simulation of
+# the patched RTL
+.PHONY: eco-check-final eco-scan-shift eco-four-state eco-signoff-revision
+eco-check-final: eco-final
+	CHECK_ODB=$(ECO_RESULTS)/6_final.odb CHECK_STAGE=final CHECK_SPEF=$(ECO_RESULTS)/6_final.spef \
+	  $(ORFS_LAYOUT) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_final
+
+eco-scan-shift: eco-final
+	tests/scan_shift/run.sh $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/scan_chains.txt build/scan_shift_eco_$(REV)
+
+eco-four-state: eco-source
+	tests/four_state/run.sh build/four_state_eco $(ECO_WORK)/src
+
+# sign-off of the ECO, with the own checks beside it, as signoff-revision
+eco-signoff-revision: eco-gds
+	@mkdir -p build/signoff; \
+	own_log=build/signoff/own-eco-$(REV).log; \
+	( status=0; \
+	  for target in eco-except-check eco-check-final eco-scan-shift eco-scan-shift-bad eco-four-state; do \
+	    echo "signoff: make $$target REV=$(REV)"; \
+	    $(MAKE) --no-print-directory REV=$(REV) $$target || { echo "signoff: $$target failed"; status=1; }; \
+	  done; \
+	  exit $$status ) > $$own_log 2>&1 & \
+	own=$$!; \
+	status=0; \
+	echo "signoff: signoff run $(ECO_CONFIG)"; \
+	signoff run $(ECO_CONFIG) -j $(THREADS) --out build/signoff/eco-$(REV) $(SIGNOFF_ARGS) || status=1; \
+	wait $$own || { echo "signoff: an own check failed"; status=1; }; \
+	cat $$own_log; \
+	exit $$status
+
+# timing on extracted wires before and after the ECO, overall and at the
+# changed endpoints, for the run record
+.PHONY: eco-timing
+eco-timing: eco-final
+	TIMING_ODB=$(FLOW_RESULTS)/6_final.odb TIMING_SDC=$(FLOW_RESULTS)/6_final.sdc TIMING_ENDPOINTS=$(ECO_RESULTS)/eco_endpoints.txt \
+	  TIMING_REPORT=$(ECO_RESULTS)/eco_timing_before.txt $(ORFS_LAYOUT) FLOW_VARIANT=$(ECO_VARIANT) run \
+	  RUN_SCRIPT=$(CURDIR)/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=eco_timing_before
+	TIMING_ODB=$(ECO_RESULTS)/6_final.odb TIMING_SDC=$(ECO_RESULTS)/6_final.sdc TIMING_ENDPOINTS=$(ECO_RESULTS)/eco_endpoints.txt \
+	  TIMING_REPORT=$(ECO_RESULTS)/eco_timing_after.txt $(ORFS_LAYOUT) FLOW_VARIANT=$(ECO_VARIANT) run \
+	  RUN_SCRIPT=$(CURDIR)/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=eco_timing_after
+
+# The same trace against the ECO's chain file with its first new flop left
+# out must fail.
+.PHONY: eco-scan-shift-bad
+eco-scan-shift-bad: eco-final
+	mkdir -p build/scan_shift_eco_bad_$(REV)
+	awk '!done && /race_(count|taken)/ { done = 1; next } { print }' $(ECO_RESULTS)/scan_chains.txt > build/scan_shift_eco_bad_$(REV)/scan_chains.txt
+	@if tests/scan_shift/run.sh $(ECO_RESULTS)/6_final.odb build/scan_shift_eco_bad_$(REV)/scan_chains.txt build/scan_shift_eco_bad_$(REV); then \
+	  echo "eco-scan-shift-bad: the check passed a chain file without a new flop"; exit 1; fi
+	@echo "eco-scan-shift-bad: the check failed the chain file without a new flop as expected"
