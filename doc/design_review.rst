@@ -346,3 +346,73 @@ change brings the failing cases below.
        routed database, +20.0 ps at the table RAMs' pins; ``signoff``
        ``slack``, hold +10.2 ps, passed; route 09 (release 1.1):
        ``signoff`` hold +10.2 ps (A) and +11.7 ps (B), passed
+
+Release 1.2 ECO
+---------------
+
+Release 1.2 adds the ``RACES`` counter to release 1.1's routed layouts by
+ECO (*Gaultheria-SRC interface*, *Registers*). The change was reviewed for
+the ways in which such an ECO fails, and each case has the test or run
+that covers it. The bench runs are those of the patched copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - Finding
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - moderate
+     - A race completion is taken on the edge on which a core reset
+       starts. Its count strobe, registered on that edge, would add one to
+       a counter that the reset has just cleared.
+     - The strobe register and the counter take the core's logic reset, so
+       a strobe from the last edge before the reset is cleared with the
+       counter.
+     - bench ``test=core_reset``: ``RACES`` read under traffic before a
+       mid-traffic core reset, then 0 after it and after each later
+       reset; ``test=cfg_reset``: races taken while ``cfg_rst_n`` is low
+       are all kept
+   * - E2
+     - moderate
+     - An increment falls on the edge of a read of ``RACES``, and the read
+       returns a value from outside the cycles of the read.
+     - The read multiplexer takes the counter straight from the core flops
+       on the sampling edge, as for the other counters.
+     - bench ``test=race``: a held race completion taken on each cycle from
+       8 before to 6 after the read's accept edge, each value checked
+       against the read-window rule
+   * - E3
+     - serious
+     - A new flop is left out of the scan chains or off the clock tree.
+       Shift then skips it, or it is never clocked.
+     - ``flow/eco_function.tcl`` puts each new flop into the chain link of
+       its clock that it lengthens least and writes the chain file again,
+       and hangs it on the leaf net of the nearest flop with the same
+       clock root.
+     - ``make eco-scan-shift`` (trace and shift of every chain on the ECO
+       database against the new chain file), ``make eco-scan-shift-bad``
+       (a chain file without a new flop must fail); ``signoff``
+       ``frozen`` with the new flops listed as the only new sinks
+   * - E4
+     - serious
+     - A new scan hop between two neighbouring flops misses hold at the
+       fast corner in shift mode.
+     - The ECO puts delay cells in front of every endpoint of a changed
+       net that is under 18 ps of hold on the session's estimate.
+     - ``signoff`` ``slack`` (both modes, both corners) on the ECO
+       databases; ``make eco-timing`` at the changed endpoints
+   * - E5
+     - serious
+     - A start cell is moved or removed by the legalizer, or a gate that
+       is still needed is swept with the dead ones.
+     - Every start cell is locked while the new cells are legalized, and
+       only gates that drive nothing are removed, back from the rewired
+       pins. Equivalence proves the result against the patched RTL's
+       netlist.
+     - ``signoff`` ``frozen`` (``placement``, ``clock_tree``) and the goal
+       ``cells_moved`` of 0; ``signoff`` ``equiv`` against the patched
+       netlist

@@ -12,6 +12,10 @@ ECO_LOGS := $(FLOW_WORK)/logs/asap7/$(TOP)/$(ECO_VARIANT)
 ECO_CONFIG := signoff/$(TOP)$(if $(filter b,$(REV)),_b)_eco.toml
 ECO_STAMP = scripts/content_stamp.sh
 
+# The first routing attempts stop after this many router passes, so that
+# held nets caught in violations join the routed ones early.
+ECO_ROUTE_FIRST_ITERATIONS := 2
+
 # patched copy
 .PHONY: eco-source
 eco-source:
@@ -71,14 +75,26 @@ $(ECO_RESULTS)/5_route.odb: $(ECO_WORK)/route-$(REV).sha
 	rm -f $@
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
 	rm -f $(ECO_RESULTS)/eco_extra_nets.txt
-	for attempt in 1 2 3 4; do \
+	iterations=$(ECO_ROUTE_FIRST_ITERATIONS); \
+	for attempt in 1 2 3 4 5; do \
+	  rm -f $(ECO_RESULTS)/eco_route_status.txt; \
 	  ECO_INPUT=$(ECO_RESULTS)/5_3_eco_placed.odb ECO_NETS=$(ECO_RESULTS)/eco_nets.txt ECO_EXTRA_NETS=$(ECO_RESULTS)/eco_extra_nets.txt \
+	    ECO_ROUTE_ITERATIONS=$$iterations ECO_ROUTE_STATUS=$(ECO_RESULTS)/eco_route_status.txt \
 	    ECO_OUTPUT=$@ $(ORFS_LAYOUT) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ROUTE_THREADS) run \
 	    RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route_$$attempt && exit 0; \
+	  status=$$(cat $(ECO_RESULTS)/eco_route_status.txt 2>/dev/null); \
 	  pin=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(ECO_LOGS)/5_5_eco_route_$$attempt.log); \
-	  test -n "$$pin" || exit 1; \
-	  echo "eco-route: attempt $$attempt stopped at $$pin without access, whose net is routed again next"; \
-	  echo "$$pin" >> $(ECO_RESULTS)/eco_extra_nets.txt; \
+	  if [ -n "$$pin" ]; then \
+	    echo "eco-route: attempt $$attempt stopped at $$pin without access, whose net is routed again next"; \
+	    echo "$$pin" >> $(ECO_RESULTS)/eco_extra_nets.txt; \
+	  elif [ "$$status" = more ]; then \
+	    echo "eco-route: attempt $$attempt left violations on held nets, which are routed again next"; \
+	  elif [ "$$status" = stalled ] && [ -n "$$iterations" ]; then \
+	    echo "eco-route: attempt $$attempt left violations on routed nets only, so the next one runs every pass"; \
+	    iterations=; \
+	  else \
+	    exit 1; \
+	  fi; \
 	done; exit 1
 
 # The frozen check's exceptions of the revision's ECO configuration come
@@ -156,3 +172,21 @@ eco-scan-shift-bad: eco-final
 	@if tests/scan_shift/run.sh $(ECO_RESULTS)/6_final.odb build/scan_shift_eco_bad_$(REV)/scan_chains.txt build/scan_shift_eco_bad_$(REV); then \
 	  echo "eco-scan-shift-bad: the check passed a chain file without a new flop"; exit 1; fi
 	@echo "eco-scan-shift-bad: the check failed the chain file without a new flop as expected"
+
+# hand-off views of the ECO databases, in build/views/eco_a and eco_b, with
+# the same checks as release 1.1's, and the pin comparison of each ECO
+# revision against release 1.1's views where those were written
+.PHONY: eco-views
+eco-views:
+	for revision in a b; do \
+	  $(MAKE) --no-print-directory REV=$$revision views-revision \
+	    FLOW_RESULTS=$(FLOW_WORK)/results/asap7/$(TOP)/eco_$$revision VIEW_DIR=$(CURDIR)/build/views/eco_$$revision || exit 1; \
+	done
+	$(MAKE) --no-print-directory views-check VIEWS_A=$(CURDIR)/build/views/eco_a VIEWS_B=$(CURDIR)/build/views/eco_b
+	for revision in a b; do \
+	  if [ -f build/views/$$revision/$(TOP).lef ]; then \
+	    python3 scripts/compare_pins.py build/views/$$revision/$(TOP).lef build/views/eco_$$revision/$(TOP).lef || exit 1; \
+	  else \
+	    echo "eco-views: no release 1.1 view of revision $$revision to compare with; run make views first"; exit 1; \
+	  fi; \
+	done

@@ -284,7 +284,11 @@ proc clock_root {net} {
 }
 
 # Hang each new flop on the leaf net of the nearest flop that has the same
-# clock root, so that the tree's cells stay as they are.
+# clock root, so that the tree's cells stay as they are. A leaf net takes
+# at most three new flops, since the tree's leaves drive about twelve
+# sinks and one leaf would otherwise take most of the counter.
+set leaf_limit 3
+set leaf_added [dict create]
 set leaf_of [dict create]
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]] && [lsearch -exact $new_flops $inst] < 0} {
@@ -308,6 +312,9 @@ proc nearest_leaf {inst root} {
     }
     set net [[$other findITerm CLK] getNet]
     if {$net eq "NULL" || [dict get $::leaf_of $net] ne $root} {
+      continue
+    }
+    if {[dict exists $::leaf_added $net] && [dict get $::leaf_added $net] >= $::leaf_limit} {
       continue
     }
     lassign [centre $other] ox oy
@@ -338,6 +345,7 @@ foreach inst $new_cells {
     error "no leaf net of $root near $name"
   }
   [$inst findITerm $pin] connect $leaf
+  dict incr leaf_added $leaf
   note "clock: $name on [$leaf getName]"
 }
 

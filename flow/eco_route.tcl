@@ -8,6 +8,19 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_INPUT)
 set block [ord::get_db_block]
 
+# Reports print names with plain brackets, and the database escapes them.
+proc find_net {name} {
+  set block [ord::get_db_block]
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$net eq "NULL"} {
+    error "the database has no net $name"
+  }
+  return $net
+}
+
 set input [open $::env(ECO_NETS) r]
 set changed [dict create]
 foreach name [split [string trim [read $input]] \n] {
@@ -78,8 +91,13 @@ if {[info exists ::env(ECO_EXTRA_NETS)] && [file exists $::env(ECO_EXTRA_NETS)]}
   foreach name [split [string trim [read $input]] \n] {
     # A pin that the router found without access names its net.
     if {[regexp {^(.+)/([^/]+)$} $name -> instance pin]} {
-      set iterm [[$block findInst $instance] findITerm $pin]
-      set name [[$iterm getNet] getName]
+      set inst [$block findInst $instance]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {[ \\[ ] \\]} $instance]]
+      }
+      set name [[[$inst findITerm $pin] getNet] getName]
+    } elseif {$name ne ""} {
+      set name [[find_net $name] getName]
     }
     if {$name ne "" && ![dict exists $changed $name]} {
       dict set beside $name 1
@@ -88,7 +106,7 @@ if {[info exists ::env(ECO_EXTRA_NETS)] && [file exists $::env(ECO_EXTRA_NETS)]}
   close $input
 }
 dict for {name value} $beside {
-  set net [$block findNet $name]
+  set net [find_net $name]
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
@@ -127,15 +145,57 @@ foreach net [$block getNets] {
 }
 puts "eco_route: guides of $cleared unchanged nets cleared"
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_5_eco_route_drc.rpt -verbose 1]
+# An attempt may stop after ECO_ROUTE_ITERATIONS passes of the router.
+# Where violations are left, the nets in them that kept their wires are
+# written to ECO_EXTRA_NETS for the next attempt, which routes them again
+# too, and ECO_ROUTE_STATUS says whether any were added.
+set drc_report $::env(REPORTS_DIR)/5_5_eco_route_drc.rpt
+file delete -force $drc_report
+set route_args [list -output_drc $drc_report -verbose 1]
 foreach {variable option} {dbProcessNode -db_process_node OR_SEED -or_seed OR_K -or_k
-    VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer
-    DETAILED_ROUTE_END_ITERATION -droute_end_iter} {
+    VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer} {
   if {[env_var_exists_and_non_empty $variable]} {
     lappend route_args $option $::env($variable)
   }
 }
+if {[env_var_exists_and_non_empty ECO_ROUTE_ITERATIONS]} {
+  lappend route_args -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)
+} elseif {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
+  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
 detailed_route {*}$route_args
+
+set violations 0
+set held [dict create]
+if {[file exists $drc_report]} {
+  set input [open $drc_report r]
+  foreach line [split [read $input] \n] {
+    if {[string match "violation type:*" $line]} {
+      incr violations
+    }
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      foreach source $sources {
+        if {[regexp {^net:(.+)$} $source -> name] && $name ni {VDD VSS} && ![dict exists $changed $name]} {
+          dict set held $name 1
+        }
+      }
+    }
+  }
+  close $input
+}
+set status [open $::env(ECO_ROUTE_STATUS) w]
+if {$violations} {
+  set output [open $::env(ECO_EXTRA_NETS) a]
+  foreach name [dict keys $held] {
+    puts $output $name
+  }
+  close $output
+  puts $status [expr {[dict size $held] ? "more" : "stalled"}]
+  close $status
+  error "$violations routing violations left, [dict size $held] nets that kept their wires are in them"
+}
+puts $status "routed"
+close $status
 if {![design_is_routed]} {
   error "The ECO left nets unrouted."
 }
