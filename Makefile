@@ -34,6 +34,11 @@ RUN ?= this run
 release-table:
 	python3 scripts/release_table.py build/signoff/full-a/report.json build/signoff/full-b/report.json "$(RUN)"
 
+# the same for the release 1.2 ECO's two reports, with its own targets
+.PHONY: eco-release-table
+eco-release-table:
+	python3 scripts/release_table.py build/signoff/eco-a/report.json build/signoff/eco-b/report.json "$(RUN)" --eco
+
 # power by group, and the top instances of each, from a signoff run's
 # report (REPORT, default revision A's full run)
 REPORT ?= build/signoff/full-a

@@ -12,9 +12,11 @@ ECO_LOGS := $(FLOW_WORK)/logs/asap7/$(TOP)/$(ECO_VARIANT)
 ECO_CONFIG := signoff/$(TOP)$(if $(filter b,$(REV)),_b)_eco.toml
 ECO_STAMP = scripts/content_stamp.sh
 
-# The first routing attempts stop after this many router passes, so that
-# held nets caught in violations join the routed ones early.
-ECO_ROUTE_FIRST_ITERATIONS := 2
+# Routing runs in attempts, each from the placed database, and each list
+# entry gives an attempt's last router pass. Held nets that an attempt
+# leaves in a violation are routed in the next, so the first attempts stop
+# early and the later ones run longer.
+ECO_ROUTE_ITERATIONS := 1 1 4 4 8
 
 # patched copy
 .PHONY: eco-source
@@ -75,11 +77,12 @@ $(ECO_RESULTS)/5_route.odb: $(ECO_WORK)/route-$(REV).sha
 	rm -f $@
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
 	rm -f $(ECO_RESULTS)/eco_extra_nets.txt
-	iterations=$(ECO_ROUTE_FIRST_ITERATIONS); \
-	for attempt in 1 2 3 4 5; do \
+	attempt=0; \
+	for iterations in $(ECO_ROUTE_ITERATIONS); do \
+	  attempt=$$((attempt + 1)); \
 	  rm -f $(ECO_RESULTS)/eco_route_status.txt; \
 	  ECO_INPUT=$(ECO_RESULTS)/5_3_eco_placed.odb ECO_NETS=$(ECO_RESULTS)/eco_nets.txt ECO_EXTRA_NETS=$(ECO_RESULTS)/eco_extra_nets.txt \
-	    ECO_ROUTE_ITERATIONS=$$iterations ECO_ROUTE_STATUS=$(ECO_RESULTS)/eco_route_status.txt \
+	    ECO_ROUTE_ITERATIONS=$$iterations ECO_ROUTE_STATUS=$(ECO_RESULTS)/eco_route_status.txt ECO_ROUTE_ATTEMPT=$$attempt \
 	    ECO_OUTPUT=$@ $(ORFS_LAYOUT) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ROUTE_THREADS) run \
 	    RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route_$$attempt && exit 0; \
 	  status=$$(cat $(ECO_RESULTS)/eco_route_status.txt 2>/dev/null); \
@@ -87,11 +90,8 @@ $(ECO_RESULTS)/5_route.odb: $(ECO_WORK)/route-$(REV).sha
 	  if [ -n "$$pin" ]; then \
 	    echo "eco-route: attempt $$attempt stopped at $$pin without access, whose net is routed again next"; \
 	    echo "$$pin" >> $(ECO_RESULTS)/eco_extra_nets.txt; \
-	  elif [ "$$status" = more ]; then \
-	    echo "eco-route: attempt $$attempt left violations on held nets, which are routed again next"; \
-	  elif [ "$$status" = stalled ] && [ -n "$$iterations" ]; then \
-	    echo "eco-route: attempt $$attempt left violations on routed nets only, so the next one runs every pass"; \
-	    iterations=; \
+	  elif [ "$$status" = more ] || [ "$$status" = stalled ]; then \
+	    echo "eco-route: attempt $$attempt left violations ($$status), and the next attempt routes again"; \
 	  else \
 	    exit 1; \
 	  fi; \
@@ -190,3 +190,11 @@ eco-views:
 	    echo "eco-views: no release 1.1 view of revision $$revision to compare with; run make views first"; exit 1; \
 	  fi; \
 	done
+
+# Draw the ECO database for runs/ with the ECO's cells marked.
+.PHONY: eco-picture
+eco-picture: eco-final
+	@mkdir -p $(FLOW_WORK)/picture
+	PICTURE_ODB=$(ECO_RESULTS)/6_final.odb PICTURE_PNG=$(FLOW_WORK)/picture/eco_$(REV).png PICTURE_MARK="eco* *race_*" \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -no_init scripts/layout_picture.tcl
+	convert $(FLOW_WORK)/picture/eco_$(REV).png -resize 700x -colors 32 PNG8:runs/eco_$(REV).png

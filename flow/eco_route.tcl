@@ -149,7 +149,7 @@ puts "eco_route: guides of $cleared unchanged nets cleared"
 # Where violations are left, the nets in them that kept their wires are
 # written to ECO_EXTRA_NETS for the next attempt, which routes them again
 # too, and ECO_ROUTE_STATUS says whether any were added.
-set drc_report $::env(REPORTS_DIR)/5_5_eco_route_drc.rpt
+set drc_report $::env(REPORTS_DIR)/5_5_eco_route_drc_$::env(ECO_ROUTE_ATTEMPT).rpt
 file delete -force $drc_report
 set route_args [list -output_drc $drc_report -verbose 1]
 foreach {variable option} {dbProcessNode -db_process_node OR_SEED -or_seed OR_K -or_k

@@ -23,6 +23,13 @@ if {[info exists ::env(PICTURE_NETS)] && $::env(PICTURE_NETS)} {
   gui::set_display_controls "Nets/Ground" visible false
   gui::set_display_controls "Instances/Physical/*" visible false
 }
+# mark the instances named in PICTURE_MARK (glob patterns), such as an
+# ECO's cells
+if {[info exists ::env(PICTURE_MARK)]} {
+  foreach pattern $::env(PICTURE_MARK) {
+    select -type Inst -name $pattern -highlight 0
+  }
+}
 save_image -area [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]] \
   -width 900 $::env(PICTURE_PNG)
 puts "Wrote $::env(PICTURE_PNG)"

@@ -1,11 +1,11 @@
 #!/usr/bin/env python3
 """Print the README's targets table from the two revisions' signoff reports.
 
-Usage: release_table.py REPORT_A REPORT_B RUN
+Usage: release_table.py REPORT_A REPORT_B RUN [--eco]
 
 REPORT_A and REPORT_B are the report.json files that `signoff run` wrote
 for revisions A and B (build/signoff/full-a and full-b), and RUN names the
-run for the last column. Each figure is read from the report as it stands;
+run for the last column; --eco adds the ECO's own targets. Each figure is read from the report as it stands;
 a figure or check that a report lacks prints as "missing", and the script
 then exits with status 1, so that no cell of the table is filled by hand.
 """
@@ -116,6 +116,10 @@ def cell(report, label):
     cells["placed"] = None if placed is None else f"{placed:,}"
     power = f("power_mw")
     cells["power"] = None if power is None else f"{power:.1f} mW"
+    if ECO:
+        for name in ("cells_moved", "cells_added", "cells_removed", "nets_rerouted"):
+            value = f(name)
+            cells[name] = None if value is None else f"{value:,}"
     return cells
 
 
@@ -136,6 +140,19 @@ ROWS = [
     ("placed cells", "about 50,000", "placed"),
     ("power on the workload, TT", "n/a", "power"),
 ]
+
+
+# An ECO's reports add its own targets, from the frozen check.
+ECO_ROWS = [
+    ("cells moved (ECO)", "0", "cells_moved"),
+    ("cells added (ECO)", "at most 500", "cells_added"),
+    ("cells removed (ECO)", "recorded", "cells_removed"),
+    ("nets routed again (ECO)", "recorded", "nets_rerouted"),
+]
+ECO = "--eco" in sys.argv
+if ECO:
+    sys.argv.remove("--eco")
+    ROWS.extend(ECO_ROWS)
 
 
 def main():

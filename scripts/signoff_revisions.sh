@@ -11,8 +11,9 @@
 #      for revision A's final database, which is its [frozen] start;
 #   4. the release 1.2 ECO: the patched copy is synthesized and compared
 #      with revision A's netlist beside revision A's routing, and each
-#      revision's ECO follows its own sign-off. Revision A's ECO routing
-#      waits for revision B's detailed routing to end, for memory.
+#      revision's ECO follows its own sign-off. The ECO's routing takes
+#      about as much memory as the flow's, so revision A's waits for
+#      revision B's detailed routing, and revision B's for revision A's.
 # Each branch writes its own log in build/signoff/, and the last lines of a
 # failed step are printed. The exit status is non-zero if any step failed.
 set -uo pipefail
@@ -76,6 +77,8 @@ step a place-a REV=a place-gp-db || exit 1
   step a signoff-a REV=a THREADS=2 signoff-revision || status=1
   await cones
   await final-b
+  step a eco-route-a REV=a eco-route || status=1
+  touch "$marks/eco-route-a.ended"
   step a eco-a REV=a eco-gds || status=1
   step a eco-signoff-a REV=a THREADS=7 eco-signoff-revision || status=1
   exit $status
@@ -102,6 +105,8 @@ branch_e=$!
   await final-a
   step b signoff-b REV=b THREADS=14 signoff-revision || status=1
   await cones
+  step b eco-place-b REV=b eco-place || status=1
+  await eco-route-a
   step b eco-b REV=b eco-gds || status=1
   step b eco-signoff-b REV=b THREADS=7 eco-signoff-revision || status=1
   exit $status
