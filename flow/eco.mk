@@ -14,9 +14,13 @@ ECO_STAMP = scripts/content_stamp.sh
 
 # Routing runs in attempts, each from the placed database, and each list
 # entry gives an attempt's last router pass. Held nets that an attempt
-# leaves in a violation are routed in the next, so the first attempts stop
-# early and the later ones run longer.
-ECO_ROUTE_ITERATIONS := 1 1 4 4 8
+# leaves in a violation are routed in the next. The router's first three
+# passes search the whole die and cost about 7 minutes each on this
+# design, however few nets change; the passes after them work only where
+# violations are left and are short. An attempt that stops within the
+# first three passes pays their cost without their repair, so each attempt
+# runs past them.
+ECO_ROUTE_ITERATIONS := 12 24
 
 # patched copy
 .PHONY: eco-source
