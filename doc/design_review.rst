@@ -200,11 +200,11 @@ fixed.
 Revision B floorplan
 --------------------
 
-Revision B's floorplan was reviewed before its first run by a reviewer who
-had only the requirements, the specification and a description of the new
-floorplan (outline, macros, grid, feed points and area). The reviewer
-worked the area and routing at about 55%, the keep-out at 43% of the new
-width, the east band and the drop with fewer feed points.
+Revision B's floorplan was checked before its first run from the
+requirements, the specification and a description of the new floorplan
+(outline, macros, grid, feed points and area) alone. The check worked the
+area and routing at about 55%, the keep-out at 43% of the new width, the
+east band and the drop with fewer feed points.
 
 .. list-table::
    :header-rows: 1
@@ -351,9 +351,8 @@ Release 1.2 ECO
 ---------------
 
 Release 1.2 adds the ``RACES`` counter to release 1.1's routed layouts by
-ECO (*Gaultheria-SRC interface*, *Registers*). The change was reviewed for
-the ways in which such an ECO fails, and each case has the test or run
-that covers it. The bench runs are those of the patched copy.
+ECO (*Gaultheria-SRC interface*, *Registers*). The rows below are the ways
+in which such an ECO fails, each with the test or run that covers it. The bench runs are those of the patched copy.
 
 .. list-table::
    :header-rows: 1

@@ -173,6 +173,7 @@ The project needs these tools, as installed on the build machine:
 - OpenROAD-flow-scripts (`$FLOW_HOME`) with OpenROAD, Yosys and KLayout.
 - Verilator, which `signoff` uses to build the testbench.
 - Icarus Verilog, for the four-state and scan shift simulations.
+- Z3 (`z3` on the path), for the ECO's cone comparison (`make eco-cones`).
 - rumur, for `make model` only (`make model-tools` installs it).
 
 ## Use
@@ -198,14 +199,24 @@ The project needs these tools, as installed on the build machine:
 | `make power-groups` | power by group and the top instances of each from a signoff report (`REPORT=`, default `build/signoff/full-a`) |
 | `make stage-times` | each flow stage's elapsed time, cores and peak memory, both revisions |
 | `make model` | the Murphi protocol models (outside CI) |
+| `make eco-source`, `make eco-synth` | the release 1.2 patches (`eco/`) applied to a copy of the RTL and testbench in `build/eco/src`, and that copy synthesized with the flow's settings |
+| `make eco-cones` | the cone comparison of the patched netlist against release 1.1's (`scripts/eco_cones.py`), which writes the ECO's patch script `build/eco/eco_patch.tcl` and its summary `build/eco/eco_cones.txt` |
+| `make eco-place`, `eco-route`, `eco-final`, `eco-gds` | the ECO on a revision's final database (`REV=`): the patch, placement of the new cells, scan stitching, clock leaves and repair (`flow/eco_function.tcl`), routing of the changed nets (`flow/eco_route.tcl`), fill and the final report, and the GDS, in the flow variant `eco_a` or `eco_b` |
+| `make eco-signoff-revision` | the ECO's own checks beside the `signoff` run of the revision's ECO configuration (`signoff/gaultheria_src_eco.toml`, `signoff/gaultheria_src_b_eco.toml`); `make signoff` runs it for both revisions after their base sign-off |
+| `make eco-except`, `make eco-except-check` | write or compare the `[frozen]` exceptions of the revision's ECO configuration from the ECO run's list |
+| `make eco-views` | the hand-off views of both ECO databases in `build/views/eco_a` and `eco_b`, their checks, and the pin comparison against release 1.1's views (after `make views`) |
+| `make eco-timing` | timing on extracted wires before and after the ECO, overall and at the changed endpoints |
+| `make eco-picture` | the ECO database drawn with the ECO's cells marked (`runs/eco_REV.png`) |
+| `make eco-release-table` | the ECO's targets table of both revisions from `build/signoff/eco-a` and `eco-b` (`RUN=` names the run) |
 
 Each own check has a target that runs it on a deliberately broken input and
 passes only when the check fails there: `make four-state-bad`,
 `make check-floorplan-bad`, `make feed-points-bad` (one feed point moved),
 `make scan-shift-bad` (a flop moved between chains), `make
 scan-order-bad` (two flops swapped in a chain), `make views-check-bad`
-(one pin moved in a copy of revision B's LEF) and `make
-regfile-activity-bad` (a wrong bench path). `signoff`'s `faults` check
+(one pin moved in a copy of revision B's LEF), `make
+regfile-activity-bad` (a wrong bench path) and `make eco-scan-shift-bad`
+(the ECO's chain file with a new flop left out). `signoff`'s `faults` check
 plants two register-file read gates that open on the write enable
 (`tests/faults/`) and expects the bench to fail on each.
 
