@@ -167,6 +167,12 @@ eco-timing: eco-final
 	  TIMING_REPORT=$(ECO_RESULTS)/eco_timing_after.txt $(ORFS_LAYOUT) FLOW_VARIANT=$(ECO_VARIANT) run \
 	  RUN_SCRIPT=$(CURDIR)/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=eco_timing_after
 
+# cells added, removed and moved by the ECO against the revision's release
+# 1.1 final DEF, fill aside, for the run record
+.PHONY: eco-cells
+eco-cells: eco-final
+	python3 scripts/eco_cells.py $(FLOW_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def
+
 # The same trace against the ECO's chain file with its first new flop left
 # out must fail.
 .PHONY: eco-scan-shift-bad

@@ -206,6 +206,7 @@ The project needs these tools, as installed on the build machine:
 | `make eco-except`, `make eco-except-check` | write or compare the `[frozen]` exceptions of the revision's ECO configuration from the ECO run's list |
 | `make eco-views` | the hand-off views of both ECO databases in `build/views/eco_a` and `eco_b`, their checks, and the pin comparison against release 1.1's views (after `make views`) |
 | `make eco-timing` | timing on extracted wires before and after the ECO, overall and at the changed endpoints |
+| `make eco-cells` | the cells that the ECO added, removed, moved or resized, by kind, against the revision's release 1.1 final DEF, fill aside (`scripts/eco_cells.py`) |
 | `make eco-picture` | the ECO database drawn with the ECO's cells marked (`runs/eco_REV.png`) |
 | `make eco-release-table` | the ECO's targets table of both revisions from `build/signoff/eco-a` and `eco-b` (`RUN=` names the run) |
 
