@@ -131,11 +131,15 @@ proc source_net {kind args} {
       set net [$iterm getNet]
     }
     port {
+      # An input port meets only its port buffer, or the hold buffer that
+      # the clock tree stage put in front of that (HB*), so new logic
+      # takes the port's signal from behind that first cell.
       set net [[$block findBTerm [lindex $args 0]] getNet]
       set loads [$net getITerms]
-      if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-        set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+      if {[llength $loads] != 1 || ![regexp {^(BUF|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        error "input port [lindex $args 0] meets [llength $loads] cells, not one buffer"
       }
+      set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
     }
   }
   if {$net eq "NULL"} {
