@@ -415,3 +415,26 @@ in which such an ECO fails, each with the test or run that covers it. The bench 
      - ``signoff`` ``frozen`` (``placement``, ``clock_tree``) and the goal
        ``cells_moved`` of 0; ``signoff`` ``equiv`` against the patched
        netlist
+   * - E6
+     - serious
+     - New logic on an input port is tied to the port's own net, where the
+       port's first cell is a hold buffer rather than a port buffer, so
+       the port meets logic with no buffer between.
+     - The ECO takes a port's signal from behind its one first cell, a BUF
+       or a hold buffer (HB), and stops with an error on any other port
+       load.
+     - eco 02 (``runs/eco-02.rst``): ``signoff`` ``electrical`` failed
+       ``port_buffers`` on ``axil_araddr[2]``, ``axil_awaddr[4]`` and
+       ``axil_awvalid`` before the fix; ``signoff run --only electrical``
+       on revision A's ECO placement after it passed 13 of 13 items. Not
+       yet through a full run.
+   * - E7
+     - serious
+     - The detailed router changes wires of clock nets that the ECO never
+       touched, and routing them again moves clock arrival far from the
+       change: hold at ``u_victim.op_addr[18]`` fell by 5.6 ps, to
+       +9.96 ps, under release 1.2's +10 ps.
+     - Open: no step yet keeps those wires or repairs what their move
+       costs.
+     - eco 02 (``runs/eco-02.rst``): ``make eco-timing`` before and after,
+       and ``signoff`` ``slack`` on revision A's ECO database

@@ -87,7 +87,20 @@ route-09 B   global route       +16.1 ps   0        +18.0 ps   0         n/a    
 route-09 B   detailed route     +26.9 ps   0        +4.5 ps    0         0       n/a        3b6f17a, route-09.rst
 route-09 B   ECO, GDS           +26.9 ps   0        +9.3 ps    0         0       n/a        3b6f17a, route-09.rst
 route-09 B   sign-off           +26.9 ps   0        +11.7 ps   0         0       8,876 um2  3b6f17a, route-09.rst
+eco-01 A     ECO placement      n/a        n/a      n/a        n/a       n/a     n/a        722136c, eco-01.rst
+eco-02 A     sign-off, base     +17.9 ps   0        +10.2 ps   0         0       8,915 um2  9161a73, eco-02.rst
+eco-02 B     sign-off, base     +26.9 ps   0        +11.7 ps   0         0       8,876 um2  9161a73, eco-02.rst
+eco-02 A     ECO, detailed      n/a        n/a      n/a        n/a       0       n/a        9161a73, eco-02.rst
+eco-02 A     ECO, sign-off      +15.7 ps   0        +9.96 ps   0         0       8,948 um2  9161a73, eco-02.rst
+eco-02 B     ECO, stopped       n/a        n/a      n/a        n/a       416     n/a        9161a73, eco-02.rst
 ===========  =================  =========  =======  =========  ========  ======  =========  ======================
+
+Eco-01 is the trial of the release 1.2 ECO, whose routing was lost with
+its machine. Eco-02 is the first release 1.2 run: its base rows are
+``signoff``'s figures of release 1.1 rebuilt, and its ECO sign-off row
+failed ``electrical`` (three ports without a buffer) with hold at
++9.96 ps; revision B's ECO was stopped in its first routing attempt with
+416 violations open.
 
 The placement runs time ideal clocks, and route-03's placement row too.
 Route-03's GDS row gives the flow's final report, and signoff-01 gives

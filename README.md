@@ -153,6 +153,34 @@ is in `runs/power-01.rst` and `runs/route-09.rst`.
   port only while no transfer is offered to that domain
   (`doc/interface.rst`).
 
+**Release 1.2: open, not declared.** Release 1.2 adds the `RACES`
+counter (*Gaultheria-SRC interface*, *Registers*) to release 1.1's routed
+databases by ECO: the patches in `eco/`, the cone comparison
+(`scripts/eco_cones.py`) and the scripted ECO stages in `flow/eco.mk`,
+with their own sign-off configurations `signoff/gaultheria_src_eco.toml`
+and `signoff/gaultheria_src_b_eco.toml`. Its first run, eco 02
+(`runs/eco-02.rst`, a fresh clone of 9161a73), rebuilt release 1.1 with
+route 09's figures (SIGNOFF PASS for both revisions, `runs/signoff.csv`
+unchanged), and revision A's ECO then gave SIGNOFF FAIL:
+
+- `electrical` `port_buffers`: the ECO tied new decode gates to three
+  input ports whose first cell is a hold buffer. Fixed in commit 739c817
+  and checked on the re-placed ECO database (`electrical` 13 of 13); not
+  yet through a full run.
+- Hold is +9.96 ps (func, FF), under release 1.2's +10 ps, because the
+  ECO's routing moved clock wires far from the change (the register
+  tree's first trunk delays the capture clock at `u_victim.op_addr[18]`
+  by 5.6 ps). This is open: the routing has no step yet that keeps those
+  wires or repairs what their move costs.
+
+Everything else passed on revision A's ECO database: `frozen` (0 cells
+moved, 489 added, 237 removed, 2,299 nets rerouted), `equiv` against the
+patched RTL's netlist, the patched bench, coverage and mutants, 65.2 mW,
+and the own checks (floorplan, scan trace and shift of every chain with
+the new flops, the broken chain file failing, four-state). Revision B's
+ECO was stopped in its routing and has no sign-off figures. Release 1.1
+stays the declared release.
+
 ## RTL freeze
 
 The RTL is frozen at commit 62896dc. From there on, an RTL change needs a
