@@ -101,6 +101,24 @@ $(ECO_RESULTS)/5_route.odb: $(ECO_WORK)/route-$(REV).sha
 	  fi; \
 	done; exit 1
 
+# Probe of the kept wires that the detailed router changes, on the placed
+# ECO database: PROBE_PIN_ACCESS and PROBE_CLEAR_NDR (0 or 1) choose the
+# set-up, and PROBE_PASSES the router passes; the names of the changed
+# kept nets go to build/eco/probe-REV.txt. No database is written.
+PROBE_PIN_ACCESS ?= 1
+PROBE_CLEAR_NDR ?= 0
+PROBE_PASSES ?= 1
+.PHONY: eco-route-probe
+eco-route-probe: eco-place
+	@mkdir -p build/eco/probe
+	: > build/eco/probe/extra-$(REV).txt
+	PROBE_PIN_ACCESS=$(PROBE_PIN_ACCESS) PROBE_CLEAR_NDR=$(PROBE_CLEAR_NDR) PROBE_MOVED=$(CURDIR)/build/eco/probe-$(REV).txt \
+	  ECO_INPUT=$(ECO_RESULTS)/5_3_eco_placed.odb ECO_NETS=$(ECO_RESULTS)/eco_nets.txt ECO_EXTRA_NETS=$(CURDIR)/build/eco/probe/extra-$(REV).txt \
+	  ECO_ROUTE_ITERATIONS=$(PROBE_PASSES) ECO_ROUTE_STATUS=$(CURDIR)/build/eco/probe/status-$(REV).txt ECO_ROUTE_ATTEMPT=probe \
+	  $(ORFS_LAYOUT) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ROUTE_THREADS) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/eco_route_probe.tcl RUN_LOG_NAME_STEM=eco_route_probe
+	wc -l build/eco/probe-$(REV).txt
+
 # The frozen check's exceptions of the revision's ECO configuration come
 # from the ECO run: eco-except writes them into the configuration, and
 # eco-except-check fails where the configuration's copy differs.

@@ -170,15 +170,38 @@ What was changed after this run
   is unchanged (``make eco-except-check``).
 - The clock wires that the router moves are not yet kept: see *Open*.
 
+Two probe routings of revision A's re-placed ECO database (passes 0 and
+1 only, 14 threads, ``flow/eco_route_probe.tcl``: a copy of
+``flow/eco_route.tcl`` that records every kept net's wire before the
+router and compares it after; ``make eco-route-probe REV=a
+PROBE_PIN_ACCESS=0`` and ``PROBE_CLEAR_NDR=1``) looked for the cause.
+The probes ran the script by hand with these settings; the make target
+was written after them and has not run yet.
+
+- without the script's ``pin_access`` call: 3,557 and 653 violations, and
+  the wires of 138 kept nets changed. 137 of them are all the kept nets
+  that carry a non-default rule from the clock tree stage (``CTS_NDR_*``,
+  double spacing on M2 to M6): the clock ports, the clock gates' outputs
+  and the first trunks of each tree. The block has 138 such nets, and
+  the 138th, ``clknet_0_cfg_clk``, is routed again by the ECO anyway. The
+  one other changed net, ``net6480``, has no rule. No leaf net changed.
+- with ``pin_access`` and with the rule taken off the 137 kept nets while
+  the router ran: 3,379 and 654 violations, and the same nets and one
+  more (``_023231_``) changed. Taking
+  the rule off the net does not stop it; the wires of these nets were
+  drawn under the rule, and what the router does with them was not found.
+
 Open
 ----
 
-- Attempt 1's stall is on wires of kept nets, clock nets above all, that
-  the detailed router changed although they had no guides, as *ECOs* in
-  *signoff help closing* warns ("The router also moves neighbours and the
-  clock trunks"). Until the router leaves them be, or the ECO times the
-  moved trunks and repairs what they cost, the ECO can lose a few ps of
-  hold and setup anywhere on the block. Revision A's release 1.1 hold
+- Attempt 1's stall is on wires of kept nets, the 138 clock nets with a
+  non-default rule, that the detailed router changes although they have
+  no guides, as *ECOs* in *signoff help closing* warns ("The router also
+  moves neighbours and the clock trunks"). Until those wires are kept
+  (one way not tried: record them before the router and write them back
+  after it, then check the result with the router's own DRC check) or
+  the ECO times the moved trunks and repairs what they cost, the ECO can
+  lose a few ps of hold and setup anywhere on the block. Revision A's release 1.1 hold
   margin is 0.25 ps, so any such move can take it under +10 ps.
 - nets_rerouted is 2,299, against 838 changed nets, 1,301 beside the new
   cells and 165 that attempt 1 left in violations (2,304; the five nets

@@ -170,8 +170,11 @@ unchanged), and revision A's ECO then gave SIGNOFF FAIL:
 - Hold is +9.96 ps (func, FF), under release 1.2's +10 ps, because the
   ECO's routing moved clock wires far from the change (the register
   tree's first trunk delays the capture clock at `u_victim.op_addr[18]`
-  by 5.6 ps). This is open: the routing has no step yet that keeps those
-  wires or repairs what their move costs.
+  by 5.6 ps). The moved wires are those of the 137 kept clock nets that
+  carry the clock tree's non-default rule; taking the rule off them while
+  the router runs did not keep them (`make eco-route-probe`,
+  `runs/eco-02.rst`). This is open: the routing has no step yet that keeps
+  those wires or repairs what their move costs.
 
 Everything else passed on revision A's ECO database: `frozen` (0 cells
 moved, 489 added, 237 removed, 2,299 nets rerouted), `equiv` against the
@@ -233,6 +236,7 @@ The project needs these tools, as installed on the build machine:
 | `make eco-signoff-revision` | the ECO's own checks beside the `signoff` run of the revision's ECO configuration (`signoff/gaultheria_src_eco.toml`, `signoff/gaultheria_src_b_eco.toml`); `make signoff` runs it for both revisions after their base sign-off |
 | `make eco-except`, `make eco-except-check` | write or compare the `[frozen]` exceptions of the revision's ECO configuration from the ECO run's list |
 | `make eco-views` | the hand-off views of both ECO databases in `build/views/eco_a` and `eco_b`, their checks, and the pin comparison against release 1.1's views (after `make views`) |
+| `make eco-route-probe` | a probe of the ECO's routing on the placed ECO database that lists the kept nets whose wires the detailed router changes (`flow/eco_route_probe.tcl`; `PROBE_PIN_ACCESS`, `PROBE_CLEAR_NDR`, `PROBE_PASSES`) |
 | `make eco-timing` | timing on extracted wires before and after the ECO, overall and at the changed endpoints |
 | `make eco-cells` | the cells that the ECO added, removed, moved or resized, by kind, against the revision's release 1.1 final DEF, fill aside (`scripts/eco_cells.py`) |
 | `make eco-picture` | the ECO database drawn with the ECO's cells marked (`runs/eco_REV.png`) |
