@@ -116,6 +116,13 @@ SIGNOFF FAIL, 27 checks passed and one failed.
 - ``equiv`` proved the ECO's final netlist against the patched RTL's
   netlist; ``bench`` (16 runs), ``coverage`` (100% of lines and branches),
   ``mutants`` and ``gatesim`` passed on the patched copy.
+- ``mutants`` drew 50 mutants over the whole patched copy (30 of the
+  whole design, 20 of its control) and caught all of them; none fell in
+  the new code (``build/signoff/eco-a/mutants/mutants.csv``), so this run
+  does not show that every mutant of the new code is caught. ``faults``
+  was not applicable: the ECO configurations list no ``[[fault]]``, since
+  the two planted register-file faults are patches against release 1.1's
+  RTL and were not carried over to the patched copy.
 - ``goals``: cells_moved 0 (at most 0), cells_added 489 (at most 500),
   power 65.248 mW (at most 80), die area 23,147 um2.
 - ``slack`` passed at every corner in both modes, but the worst hold is
