@@ -214,6 +214,15 @@ Open
   cells and 165 that attempt 1 left in violations (2,304; the five nets
   of difference were not traced). The 165 are not what the change needs,
   and a router that kept the clock wires would not route them again.
+- Mutants of the new code: no recorded run shows every one caught (see
+  ``mutants`` above). Working draws with other seeds before this run,
+  whose logs were lost with their machine and which were not re-run,
+  left a mutant of ``race_count[26]`` surviving: a 32-bit counter's bit
+  26 is reached only after 2^26 race completions, beyond any bench run.
+  The same draws found the patched bench missing three mutants of
+  release 1.1's code in seeds 1, 12 and 16 that the locked bench catches,
+  since the added checks shift the bench's random sequence. These need a
+  recorded run and, for the old-code misses, a better test in the patch.
 - Whether ``ECO_RESIZE`` could use the same steps: ``flow/eco_route.tcl``
   routes a placed database's changed nets with guides only for them and
   their neighbours, and converged in two attempts here; the timing ECO's
