@@ -181,8 +181,10 @@ moved, 489 added, 237 removed, 2,299 nets rerouted), `equiv` against the
 patched RTL's netlist, the patched bench, coverage and mutants, 65.2 mW,
 and the own checks (floorplan, scan trace and shift of every chain with
 the new flops, the broken chain file failing, four-state). Revision B's
-ECO was stopped in its routing and has no sign-off figures. Release 1.1
-stays the declared release.
+ECO was stopped in its routing and has no sign-off figures. `signoff`'s
+mutant draw on the patched copy fell outside the new code, so no recorded
+run yet shows every mutant of the new code caught (`runs/eco-02.rst`,
+*Open*). Release 1.1 stays the declared release.
 
 ## RTL freeze
 
