@@ -434,7 +434,15 @@ in which such an ECO fails, each with the test or run that covers it. The bench 
        touched, and routing them again moves clock arrival far from the
        change: hold at ``u_victim.op_addr[18]`` fell by 5.6 ps, to
        +9.96 ps, under release 1.2's +10 ps.
-     - Open: no step yet keeps those wires or repairs what their move
-       costs.
+     - Every net that keeps its wires is held while the router runs
+       (``flow/eco_hold.tcl``): its wires are detached, and special wires
+       of the same shapes stand in for them, which the router never
+       routes; afterwards each net gets its own wires back and the stage
+       stops if any differ. Violations that name only held nets, supply
+       nets and old cells are left, and no held net is routed again for
+       them.
      - eco 02 (``runs/eco-02.rst``): ``make eco-timing`` before and after,
-       and ``signoff`` ``slack`` on revision A's ECO database
+       and ``signoff`` ``slack`` on revision A's ECO database, before the
+       fix; the trials and the release run in eco 03 (``runs/eco-03.rst``)
+       after it; ``make eco-hold-check``, which fails when two held nets'
+       wires are swapped

@@ -13,14 +13,18 @@ ECO_CONFIG := signoff/$(TOP)$(if $(filter b,$(REV)),_b)_eco.toml
 ECO_STAMP = scripts/content_stamp.sh
 
 # Routing runs in attempts, each from the placed database, and each list
-# entry gives an attempt's last router pass. Held nets that an attempt
-# leaves in a violation are routed in the next. The router's first three
-# passes search the whole die and cost about 7 minutes each on this
-# design, however few nets change; the passes after them work only where
-# violations are left and are short. An attempt that stops within the
-# first three passes pays their cost without their repair, so each attempt
-# runs past them.
-ECO_ROUTE_ITERATIONS := 12 24
+# entry gives an attempt's last router pass. Every net that keeps its wires
+# is held fixed while the router runs (flow/eco_hold.tcl), so a violation
+# against a held wire stays until that net is routed again: the held nets
+# that an attempt leaves in a violation are routed in the next. The
+# router's first three passes search the whole die and cost about 7
+# minutes each on this design, however few nets change, so each attempt
+# runs past them. On revision A's ECO the first attempt reached 447
+# violations at pass 4 and kept exactly that number through pass 12,
+# both with the wires held and without (runs/eco-02.rst, runs/eco-03.rst):
+# what is left then lies against held wires, so the first attempt ends
+# after pass 4.
+ECO_ROUTE_ITERATIONS := 4 24
 
 # patched copy
 .PHONY: eco-source
@@ -74,7 +78,7 @@ $(ECO_RESULTS)/5_3_eco_placed.odb: $(ECO_WORK)/function-$(REV).sha
 	  RUN_SCRIPT=$(CURDIR)/flow/eco_function.tcl RUN_LOG_NAME_STEM=5_3_eco_function
 
 eco-route: eco-place
-	$(ECO_STAMP) $(ECO_WORK)/route-$(REV).sha $(ECO_RESULTS)/5_3_eco_placed.odb $(ECO_RESULTS)/eco_nets.txt flow/eco_route.tcl
+	$(ECO_STAMP) $(ECO_WORK)/route-$(REV).sha $(ECO_RESULTS)/5_3_eco_placed.odb $(ECO_RESULTS)/eco_nets.txt flow/eco_route.tcl flow/eco_hold.tcl
 	$(MAKE) --no-print-directory REV=$(REV) $(ECO_RESULTS)/5_route.odb
 
 $(ECO_RESULTS)/5_route.odb: $(ECO_WORK)/route-$(REV).sha
@@ -100,6 +104,15 @@ $(ECO_RESULTS)/5_route.odb: $(ECO_WORK)/route-$(REV).sha
 	    exit 1; \
 	  fi; \
 	done; exit 1
+
+# The held nets of the ECO routing (flow/eco_hold.tcl) on the placed ECO
+# database: held and released unchanged, the check passes; with one held
+# net given a wire, the release must fail.
+.PHONY: eco-hold-check
+eco-hold-check: eco-place
+	HOLD_ODB=$(ECO_RESULTS)/5_3_eco_placed.odb HOLD_TCL=$(CURDIR)/flow/eco_hold.tcl HOLD_NET=clknet_0_core_clk_regs \
+	  openroad -exit -no_init -no_splash scripts/eco_hold_check.tcl > build/eco/hold_check-$(REV).log 2>&1; \
+	  tail -n 4 build/eco/hold_check-$(REV).log; grep -qx PASS build/eco/hold_check-$(REV).log
 
 # Probe of the kept wires that the detailed router changes, on the placed
 # ECO database: PROBE_PIN_ACCESS and PROBE_CLEAR_NDR (0 or 1) choose the
@@ -161,7 +174,7 @@ eco-signoff-revision: eco-gds
 	@mkdir -p build/signoff; \
 	own_log=build/signoff/own-eco-$(REV).log; \
 	( status=0; \
-	  for target in eco-except-check eco-check-final eco-scan-shift eco-scan-shift-bad eco-four-state; do \
+	  for target in eco-except-check eco-hold-check eco-check-final eco-scan-shift eco-scan-shift-bad eco-four-state; do \
 	    echo "signoff: make $$target REV=$(REV)"; \
 	    $(MAKE) --no-print-directory REV=$(REV) $$target || { echo "signoff: $$target failed"; status=1; }; \
 	  done; \

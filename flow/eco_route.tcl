@@ -145,6 +145,11 @@ foreach net [$block getNets] {
 }
 puts "eco_route: guides of $cleared unchanged nets cleared"
 
+# Every net that keeps its wires is held while the router runs
+# (flow/eco_hold.tcl).
+source [file join [file dirname [info script]] eco_hold.tcl]
+set held_nets [eco_hold $block $changed]
+
 # An attempt may stop after ECO_ROUTE_ITERATIONS passes of the router.
 # Where violations are left, the nets in them that kept their wires are
 # written to ECO_EXTRA_NETS for the next attempt, which routes them again
@@ -165,23 +170,70 @@ if {[env_var_exists_and_non_empty ECO_ROUTE_ITERATIONS]} {
 }
 detailed_route {*}$route_args
 
+eco_release $held_nets
+
+# Each violation that the router left is read from its report. One that
+# names a net routed here, or a new cell, touches the change: the held
+# nets in it are routed again in the next attempt, and the ECO is routed
+# only when none is left. One that names only held nets, supply nets and
+# old cells lies between shapes that are the same as in release 1.1's
+# final database, whose layout sign-off's deck passes; the router reads
+# such routed shapes more strictly than the deck (its own check reports
+# violations in release 1.1's final database too, runs/eco-03.rst), and
+# routing held nets again to mend them would move clock wires far from
+# the change. They are counted and listed in the log, and left, and
+# sign-off's deck judges the ECO's layout.
+set routed [dict create]
+dict for {name value} $changed {
+  dict set routed [[find_net $name] getName] 1
+}
 set violations 0
+set kept_only {}
 set held [dict create]
 if {[file exists $drc_report]} {
   set input [open $drc_report r]
+  set type ""
   foreach line [split [read $input] \n] {
-    if {[string match "violation type:*" $line]} {
-      incr violations
+    if {[regexp {^violation type:\s*(.*)$} $line -> type]} {
+      continue
     }
     if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      set touches 0
+      set names {}
       foreach source $sources {
-        if {[regexp {^net:(.+)$} $source -> name] && $name ni {VDD VSS} && ![dict exists $changed $name]} {
+        if {[regexp {^net:(.+)$} $source -> name]} {
+          if {$name in {VDD VSS}} {
+            continue
+          }
+          if {![catch {find_net $name} net]} {
+            set name [$net getName]
+          }
+          if {[dict exists $routed $name]} {
+            set touches 1
+          } else {
+            lappend names $name
+          }
+        } elseif {[regexp {^inst:(.+)$} $source -> name]} {
+          if {[string match eco* $name] || [string match *race_* $name]} {
+            set touches 1
+          }
+        }
+      }
+      if {$touches} {
+        incr violations
+        foreach name $names {
           dict set held $name 1
         }
+      } else {
+        lappend kept_only "$type: $sources"
       }
     }
   }
   close $input
+}
+puts "eco_route: [llength $kept_only] violations between kept shapes only, left:"
+foreach entry $kept_only {
+  puts "  $entry"
 }
 set status [open $::env(ECO_ROUTE_STATUS) w]
 if {$violations} {
@@ -192,7 +244,7 @@ if {$violations} {
   close $output
   puts $status [expr {[dict size $held] ? "more" : "stalled"}]
   close $status
-  error "$violations routing violations left, [dict size $held] nets that kept their wires are in them"
+  error "$violations routing violations that touch the change left, [dict size $held] held nets are in them"
 }
 puts $status "routed"
 close $status

@@ -234,10 +234,11 @@ The project needs these tools, as installed on the build machine:
 | `make model` | the Murphi protocol models (outside CI) |
 | `make eco-source`, `make eco-synth` | the release 1.2 patches (`eco/`) applied to a copy of the RTL and testbench in `build/eco/src`, and that copy synthesized with the flow's settings |
 | `make eco-cones` | the cone comparison of the patched netlist against release 1.1's (`scripts/eco_cones.py`), which writes the ECO's patch script `build/eco/eco_patch.tcl` and its summary `build/eco/eco_cones.txt` |
-| `make eco-place`, `eco-route`, `eco-final`, `eco-gds` | the ECO on a revision's final database (`REV=`): the patch, placement of the new cells, scan stitching, clock leaves and repair (`flow/eco_function.tcl`), routing of the changed nets (`flow/eco_route.tcl`), fill and the final report, and the GDS, in the flow variant `eco_a` or `eco_b` |
+| `make eco-place`, `eco-route`, `eco-final`, `eco-gds` | the ECO on a revision's final database (`REV=`): the patch, placement of the new cells, scan stitching, clock leaves and repair (`flow/eco_function.tcl`), routing of the changed nets with every other net's wires held (`flow/eco_route.tcl`, `flow/eco_hold.tcl`), fill and the final report, and the GDS, in the flow variant `eco_a` or `eco_b` |
 | `make eco-signoff-revision` | the ECO's own checks beside the `signoff` run of the revision's ECO configuration (`signoff/gaultheria_src_eco.toml`, `signoff/gaultheria_src_b_eco.toml`); `make signoff` runs it for both revisions after their base sign-off |
 | `make eco-except`, `make eco-except-check` | write or compare the `[frozen]` exceptions of the revision's ECO configuration from the ECO run's list |
 | `make eco-views` | the hand-off views of both ECO databases in `build/views/eco_a` and `eco_b`, their checks, and the pin comparison against release 1.1's views (after `make views`) |
+| `make eco-hold-check` | the held nets of the ECO's routing on the placed ECO database: held and released unchanged must pass, and with two held nets' wires swapped the release must fail (`scripts/eco_hold_check.tcl`); one of the ECO's own checks |
 | `make eco-route-probe` | a probe of the ECO's routing on the placed ECO database that lists the kept nets whose wires the detailed router changes (`flow/eco_route_probe.tcl`; `PROBE_PIN_ACCESS`, `PROBE_CLEAR_NDR`, `PROBE_PASSES`) |
 | `make eco-timing` | timing on extracted wires before and after the ECO, overall and at the changed endpoints |
 | `make eco-cells` | the cells that the ECO added, removed, moved or resized, by kind, against the revision's release 1.1 final DEF, fill aside (`scripts/eco_cells.py`) |
