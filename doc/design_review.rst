@@ -446,3 +446,19 @@ in which such an ECO fails, each with the test or run that covers it. The bench 
        fix; the trials and the release run in eco 03 (``runs/eco-03.rst``)
        after it; ``make eco-hold-check``, which fails when two held nets'
        wires are swapped
+   * - E8
+     - moderate
+     - A fault in the ``RACES`` counter's upper bits, or in their path to
+       the read data, shows only after 2^k race completions. No bench run
+       counts that far, so a bench alone misses it: ``signoff``'s mutants
+       draws leave ``race_count[26]`` stuck at 0 surviving.
+     - Two proofs from any start state on the patched RTL: one edge of the
+       counter (0 on a core reset, else the count plus the strobe, modulo
+       2^32) and a read of ``RACES`` through the read multiplexer, in all
+       32 bits.
+     - ``make eco-counter`` (``tests/eco_counter/``), and ``make
+       eco-counter-bad``, in which bit 26 stuck at 0 in the counter and in
+       the read gives a counterexample to each proof; ``make eco-mutants``
+       (review draws over the four changed modules) in eco 03
+       (``runs/eco-03.rst``). ``signoff``'s own mutants check does not read
+       the proofs, and its survivor there stays listed

@@ -105,6 +105,61 @@ $(ECO_RESULTS)/5_route.odb: $(ECO_WORK)/route-$(REV).sha
 	  fi; \
 	done; exit 1
 
+# Review draws of mutants in the new code: one signoff run of the mutants
+# check for each seed, on a configuration that keeps every module the patch
+# leaves unchanged (signoff/gaultheria_src_eco_mutants.toml), and the list
+# of the drawn mutants that lie in the new code (scripts/eco_mutants.py),
+# which fails on a survivor there. A draw's own verdict is not read: a
+# draw over four modules is not held to the sign-off bars.
+# eco-mutants-bad runs the list on a copy of the first draw's table with a
+# caught mutant of the new code turned into a survivor, which must fail.
+ECO_MUTANT_SEEDS ?= $(shell seq 1 40)
+ECO_MUTANTS := build/signoff/eco-mutants
+.PHONY: eco-mutants eco-mutants-bad
+eco-mutants: eco-source
+	@mkdir -p $(ECO_MUTANTS)
+	for seed in $(ECO_MUTANT_SEEDS); do \
+	  signoff run signoff/$(TOP)_eco_mutants.toml --only mutants -j $(THREADS) --seed $$seed \
+	    --out $(ECO_MUTANTS)/$$seed > $(ECO_MUTANTS)/$$seed.log 2>&1; \
+	  tail -n 1 $(ECO_MUTANTS)/$$seed.log; \
+	done
+	python3 scripts/eco_mutants.py $(ECO_MUTANTS) $(ECO_MUTANT_SEEDS) | tee $(ECO_MUTANTS)/new_code.txt; \
+	  exit $${PIPESTATUS[0]}
+
+eco-mutants-bad:
+	@seed=$$(for seed in $(ECO_MUTANT_SEEDS); do \
+	    grep -q ',caught,.*race_count' $(ECO_MUTANTS)/$$seed/mutants/mutants.csv 2>/dev/null && { echo $$seed; break; }; done); \
+	  test -n "$$seed" || { echo "eco-mutants-bad: no draw has a caught mutant of the new code"; exit 1; }; \
+	  rm -rf $(ECO_MUTANTS)-bad; mkdir -p $(ECO_MUTANTS)-bad/$$seed/mutants; \
+	  sed '0,/,caught,\(.*race_count\)/s//,survived,\1/' $(ECO_MUTANTS)/$$seed/mutants/mutants.csv \
+	    > $(ECO_MUTANTS)-bad/$$seed/mutants/mutants.csv; \
+	  if python3 scripts/eco_mutants.py $(ECO_MUTANTS)-bad $$seed; then \
+	    echo "eco-mutants-bad: the list passed a survivor in the new code"; exit 1; fi; \
+	  echo "eco-mutants-bad: the list failed the survivor as expected"
+
+# Proofs of the RACES counter and its read on the patched RTL, from any
+# start state (tests/eco_counter/run.sh): they reach the counter's upper
+# bits, which no bench run counts up to. eco-counter-bad runs them on a
+# copy with bit 26 stuck at 0 in the counter and in the read, and both
+# must fail.
+.PHONY: eco-counter eco-counter-bad
+eco-counter: eco-source
+	tests/eco_counter/run.sh build/eco_counter
+
+eco-counter-bad: eco-source
+	rm -rf build/eco_counter_bad
+	mkdir -p build/eco_counter_bad/src
+	cp -r $(ECO_WORK)/src/rtl build/eco_counter_bad/src/
+	patch -d build/eco_counter_bad/src -p1 < tests/cases/races_bit26_stuck.patch
+	@if tests/eco_counter/run.sh build/eco_counter_bad/out build/eco_counter_bad/src/rtl > build/eco_counter_bad/run.log; then \
+	  cat build/eco_counter_bad/run.log; echo "eco-counter-bad: the proofs passed bit 26 stuck at 0"; exit 1; fi; \
+	  cat build/eco_counter_bad/run.log; \
+	  test $$(grep -c "NOT proved" build/eco_counter_bad/run.log) -eq 2 || { echo "eco-counter-bad: not both proofs failed"; exit 1; }; \
+	  for top in race_count_check races_read_check; do \
+	    grep -q "model found: FAIL" build/eco_counter_bad/out/$$top.log || { echo "eco-counter-bad: $$top gave no counterexample"; exit 1; }; \
+	  done; \
+	  echo "eco-counter-bad: both proofs failed bit 26 stuck at 0 as expected"
+
 # The held nets of the ECO routing (flow/eco_hold.tcl) on the placed ECO
 # database: held and released unchanged, the check passes; with one held
 # net given a wire, the release must fail.

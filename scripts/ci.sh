@@ -49,6 +49,8 @@ step four-state make four-state
 step four-state-bad make four-state-bad
 step regfile-activity make regfile-activity
 step regfile-activity-bad make regfile-activity-bad
+step eco-counter make eco-counter
+step eco-counter-bad make eco-counter-bad
 
 # collect the function checks
 wait "$function_job"

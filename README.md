@@ -239,6 +239,8 @@ The project needs these tools, as installed on the build machine:
 | `make eco-except`, `make eco-except-check` | write or compare the `[frozen]` exceptions of the revision's ECO configuration from the ECO run's list |
 | `make eco-views` | the hand-off views of both ECO databases in `build/views/eco_a` and `eco_b`, their checks, and the pin comparison against release 1.1's views (after `make views`) |
 | `make eco-hold-check` | the held nets of the ECO's routing on the placed ECO database: held and released unchanged must pass, and with two held nets' wires swapped the release must fail (`scripts/eco_hold_check.tcl`); one of the ECO's own checks |
+| `make eco-counter` | proofs in Yosys's SAT solver, from any start state, that the `RACES` counter adds each race completion in all 32 bits and that a read of `RACES` returns it (`tests/eco_counter/`); they reach the counter's upper bits, which no bench run counts up to |
+| `make eco-mutants` | review draws of `signoff`'s mutants check on the patched copy with the unchanged modules kept whole (`signoff/gaultheria_src_eco_mutants.toml`, seeds `ECO_MUTANT_SEEDS`, default 1 to 40), and the list of the drawn mutants that lie in the new code (`scripts/eco_mutants.py`), which fails on a survivor there |
 | `make eco-route-probe` | a probe of the ECO's routing on the placed ECO database that lists the kept nets whose wires the detailed router changes (`flow/eco_route_probe.tcl`; `PROBE_PIN_ACCESS`, `PROBE_CLEAR_NDR`, `PROBE_PASSES`) |
 | `make eco-timing` | timing on extracted wires before and after the ECO, overall and at the changed endpoints |
 | `make eco-cells` | the cells that the ECO added, removed, moved or resized, by kind, against the revision's release 1.1 final DEF, fill aside (`scripts/eco_cells.py`) |
@@ -251,8 +253,12 @@ passes only when the check fails there: `make four-state-bad`,
 `make scan-shift-bad` (a flop moved between chains), `make
 scan-order-bad` (two flops swapped in a chain), `make views-check-bad`
 (one pin moved in a copy of revision B's LEF), `make
-regfile-activity-bad` (a wrong bench path) and `make eco-scan-shift-bad`
-(the ECO's chain file with a new flop left out). `signoff`'s `faults` check
+regfile-activity-bad` (a wrong bench path), `make eco-scan-shift-bad`
+(the ECO's chain file with a new flop left out), `make eco-counter-bad`
+(bit 26 of the `RACES` counter stuck at 0 in the counter and in the read,
+`tests/cases/races_bit26_stuck.patch`) and `make eco-mutants-bad` (a caught
+mutant of the new code turned into a survivor in a copy of a draw's
+table). `signoff`'s `faults` check
 plants two register-file read gates that open on the write enable
 (`tests/faults/`) and expects the bench to fail on each.
 
@@ -260,8 +266,8 @@ plants two register-file read gates that open on the write enable
 mutants and faults) beside the flow through global placement, then the
 floorplan check, `signoff --early` on that database, the broken floorplan
 case, the feed-point check and its broken case, the four-state simulation
-and its broken case, and the register-file activity count and its broken
-case. `.ci/run` in a fresh clone of commit 0e7ada1 with an empty HOME
+and its broken case, the register-file activity count and its broken
+case, and the `RACES` proofs and their broken case. `.ci/run` in a fresh clone of commit 0e7ada1 with an empty HOME
 printed "10 passed, 0 failed" in 9.6 minutes on an otherwise idle machine
 (15.5 minutes for commit d61aad4 in an earlier session). Synthesis, the floorplan and global placement bound it; the
 function checks finish beside them.
@@ -288,7 +294,7 @@ same steps (`runs/route-07.rst`).
 |---|---|
 | `rtl/` | the SystemVerilog RTL, one module per file |
 | `tb/` | the testbench, the reference model and the register-file models |
-| `tests/` | the four-state, scan shift and register-file activity simulations, the broken inputs in `tests/cases/` and the planted faults in `tests/faults/` |
+| `tests/` | the four-state, scan shift and register-file activity simulations, the `RACES` proofs, the broken inputs in `tests/cases/` and the planted faults in `tests/faults/` |
 | `model/` | the Murphi models |
 | `constraints/` | the SDC for both modes |
 | `flow/` | the flow settings and Tcl hooks |
