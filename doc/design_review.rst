@@ -462,3 +462,15 @@ in which such an ECO fails, each with the test or run that covers it. The bench 
        (review draws over the four changed modules) in eco 03
        (``runs/eco-03.rst``). ``signoff``'s own mutants check does not read
        the proofs, and its survivor there stays listed
+   * - E9
+     - moderate
+     - The ``RACES`` decode or read arm also matches a word one address
+       bit away from 0x038, so a read of that unmapped word returns the
+       count with ``SLVERR``. While the count is 0, no read shows it.
+     - The read multiplexer compares all ten word bits of the offset, as
+       for every register.
+     - bench ``test=race``: with races counted, the eight unmapped words
+       one address bit away from ``RACES`` are read, and the read monitor
+       requires ``SLVERR`` with 0 from each; ``make eco-mutants`` in eco
+       03 (``runs/eco-03.rst``): ``read_offset[3]`` stuck at 1 in the
+       ``RACES`` arm survived before this test and is caught with it

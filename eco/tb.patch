@@ -173,7 +173,7 @@
        $display("[%0d] axi: low address bits and byte strobes", cycle);
        axi_write(12'h007, 32'h5a);
        expect_register(12'h006, 32'h5a, 32'hff, "PEER_MASK through 0x006");
-@@ -3231,6 +3290,119 @@
+@@ -3231,12 +3290,128 @@
        settle("queued completion", 200);
      endtask
  
@@ -293,11 +293,31 @@
      task automatic test_race();
        int index = 0;
        logic [45:0] line;
-@@ -3277,6 +3449,15 @@
+       bit raced;
+       string flags;
+       string stalled_flags;
++      logic [31:0] value;
++      // the unmapped words one address bit away from RACES (word 0x00e)
++      logic [11:0] races_neighbours [8] = '{12'h018, 12'h03c, 12'h078, 12'h0b8, 12'h138, 12'h238, 12'h438, 12'h838};
+ 
+       boot(8'hfe, 0, 1);
+       model.uncontended = 1;
+@@ -3277,6 +3452,26 @@
          queued_trial(k, index);
          index = (index + 1) % model.vb_depth;
        end
 +      check_races("race trials");
++
++      // With race completions counted, an unmapped word whose address
++      // differs from RACES's in one bit must still answer SLVERR with 0
++      // (the read monitor checks each answer), so the RACES decode and
++      // read arm match RACES's word only.
++      $display("[%0d] race: unmapped words one address bit away from RACES", cycle);
++      axi_read(REG_RACES, value);
++      if (value == 32'h0)
++        error("bench: RACES reads 0 before the reads of its neighbouring words");
++      foreach (races_neighbours[i])
++        axi_read(races_neighbours[i], value);
 +
 +      $display("[%0d] race: RACES read on the edge of an increment", cycle);
 +      races_read_edge(index);
@@ -309,7 +329,7 @@
  
        $display("[%0d] race: writebacks in state I", cycle);
        line = random_line();
-@@ -3292,6 +3473,8 @@
+@@ -3292,6 +3487,8 @@
          error("a writeback in state S did not raise the race flag");
        settle("race", 200);
        check_counters("race");
@@ -318,7 +338,7 @@
      endtask
  
      // Design review cases R1, R2 and R4, and a vote on the allocating edge
-@@ -3678,6 +3861,7 @@
+@@ -3678,6 +3875,7 @@
      last_cpl_taken = 0;
      last_cpl = '0;
      completions_taken = 0;
