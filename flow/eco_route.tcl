@@ -177,12 +177,12 @@ eco_release $held_nets
 # nets in it are routed again in the next attempt, and the ECO is routed
 # only when none is left. One that names only held nets, supply nets and
 # old cells lies between shapes that are the same as in release 1.1's
-# final database, whose layout sign-off's deck passes; the router reads
-# such routed shapes more strictly than the deck (its own check reports
-# violations in release 1.1's final database too, runs/eco-03.rst), and
-# routing held nets again to mend them would move clock wires far from
-# the change. They are counted and listed in the log, and left, and
-# sign-off's deck judges the ECO's layout.
+# final database, which passed sign-off's routing and drc checks. Most are
+# spacing at clock nets, which the router holds to the clock tree's
+# non-default rule and sign-off's routing check to the LEF's spacing
+# (runs/eco-03.rst), and routing held nets again to mend them would move
+# clock wires far from the change. They are counted and listed in the log,
+# and left; sign-off's routing and drc checks judge the ECO's layout.
 set routed [dict create]
 dict for {name value} $changed {
   dict set routed [[find_net $name] getName] 1
