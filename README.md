@@ -267,9 +267,10 @@ mutants and faults) beside the flow through global placement, then the
 floorplan check, `signoff --early` on that database, the broken floorplan
 case, the feed-point check and its broken case, the four-state simulation
 and its broken case, the register-file activity count and its broken
-case, and the `RACES` proofs and their broken case. `.ci/run` in a fresh clone of commit 0e7ada1 with an empty HOME
-printed "10 passed, 0 failed" in 9.6 minutes on an otherwise idle machine
-(15.5 minutes for commit d61aad4 in an earlier session). Synthesis, the floorplan and global placement bound it; the
+case, and the `RACES` proofs and their broken case. `.ci/run` in a fresh clone of commit bc1dba9 with an empty HOME
+printed "12 passed, 0 failed" in 10.9 minutes, beside revision B's ECO
+routing of the release 1.2 run on 14 threads (9.6 minutes for commit
+0e7ada1 on an otherwise idle machine). Synthesis, the floorplan and global placement bound it; the
 function checks finish beside them.
 
 The flow's thread counts are pinned in `flow/flow.mk`: 8 for every stage
