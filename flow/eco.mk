@@ -275,7 +275,8 @@ eco-scan-shift-bad: eco-final
 .PHONY: eco-views
 eco-views:
 	for revision in a b; do \
-	  $(MAKE) --no-print-directory REV=$$revision views-revision \
+	  $(MAKE) --no-print-directory REV=$$revision eco-gds || exit 1; \
+	  $(MAKE) --no-print-directory REV=$$revision views-write VIEW_VARIANT=eco_$$revision \
 	    FLOW_RESULTS=$(FLOW_WORK)/results/asap7/$(TOP)/eco_$$revision VIEW_DIR=$(CURDIR)/build/views/eco_$$revision || exit 1; \
 	done
 	$(MAKE) --no-print-directory views-check VIEWS_A=$(CURDIR)/build/views/eco_a VIEWS_B=$(CURDIR)/build/views/eco_b

@@ -328,14 +328,22 @@ signoff:
 VIEW_DIR = $(CURDIR)/build/views/$(REV)
 VIEW_ENV = VIEW_ODB=$(FLOW_RESULTS)/6_final.odb VIEW_DIR=$(VIEW_DIR) VIEW_SDC=$(CURDIR)/constraints/$(TOP).sdc \
   VIEW_MODEL_SDC=$(VIEW_DIR)/$(TOP).model.sdc
-.PHONY: views-revision
+.PHONY: views-revision views-write
 views-revision: $(FLOW_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory REV=$(REV) views-write
+
+# The views of the database in FLOW_RESULTS, with no prerequisite, so that
+# the ECO's views can be written from the ECO's results without the base
+# flow's rule for 6_final.gds (VIEW_VARIANT names the flow variant for the
+# logs).
+VIEW_VARIANT ?= $(FLOW_VARIANT)
+views-write:
 	@mkdir -p $(VIEW_DIR)
 	cp $(FLOW_RESULTS)/6_final.gds $(VIEW_DIR)/$(TOP).gds
 	cp $(FLOW_RESULTS)/6_final.v $(VIEW_DIR)/$(TOP).v
 	sed '/^set_driving_cell/d' constraints/$(TOP).sdc > $(VIEW_DIR)/$(TOP).model.sdc
 	for corner in layout slow fast; do \
-	  VIEW_CORNER=$$corner $(VIEW_ENV) $(ORFS_LAYOUT) run CORNERS= \
+	  VIEW_CORNER=$$corner $(VIEW_ENV) $(ORFS_LAYOUT) FLOW_VARIANT=$(VIEW_VARIANT) run CORNERS= \
 	    RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	done
 	ls -l $(VIEW_DIR)
