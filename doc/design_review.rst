@@ -425,9 +425,8 @@ in which such an ECO fails, each with the test or run that covers it. The bench 
        load.
      - eco 02 (``runs/eco-02.rst``): ``signoff`` ``electrical`` failed
        ``port_buffers`` on ``axil_araddr[2]``, ``axil_awaddr[4]`` and
-       ``axil_awvalid`` before the fix; ``signoff run --only electrical``
-       on revision A's ECO placement after it passed 13 of 13 items. Not
-       yet through a full run.
+       ``axil_awvalid`` before the fix; eco 03 (``runs/eco-03.rst``):
+       ``port_buffers`` passed on both revisions' ECO databases
    * - E7
      - serious
      - The detailed router changes wires of clock nets that the ECO never
@@ -444,8 +443,10 @@ in which such an ECO fails, each with the test or run that covers it. The bench 
      - eco 02 (``runs/eco-02.rst``): ``make eco-timing`` before and after,
        and ``signoff`` ``slack`` on revision A's ECO database, before the
        fix; the trials and the release run in eco 03 (``runs/eco-03.rst``)
-       after it; ``make eco-hold-check``, which fails when two held nets'
-       wires are swapped
+       after it, in which revision A's ECO kept hold at +10.25 ps, the
+       base database's figure, and passed ``routing`` with 0 markers;
+       ``make eco-hold-check``, which fails when two held nets' wires are
+       swapped. Revision B's ECO failed for the reason in E10
    * - E8
      - moderate
      - A fault in the ``RACES`` counter's upper bits, or in their path to
@@ -474,3 +475,34 @@ in which such an ECO fails, each with the test or run that covers it. The bench 
        requires ``SLVERR`` with 0 from each; ``make eco-mutants`` in eco
        03 (``runs/eco-03.rst``): ``read_offset[3]`` stuck at 1 in the
        ``RACES`` arm survived before this test and is caught with it
+   * - E10
+     - serious
+     - An ECO routing attempt runs on past the pass where the change's
+       own violations are gone, since the violations between held shapes
+       never reach 0. In its late passes the router routes changed nets
+       across held wires without a violation that names them, and the
+       layout gets shorts and long wires: revision B's ECO in eco 03, after
+       passes 17 to 24 of its second attempt, had 58 routing markers, 10
+       LVS shorts and 24 pins over the slew limit.
+     - Open. The attempts must end before the router's late passes; from
+       eco 03's counts (revision A clean at pass 4, revision B at pass 5,
+       both steady through pass 16 and revision B's rising at pass 17), a
+       first attempt to pass 6 is the candidate, tried on revision B's
+       placed ECO database after the run (eco 03, *Trial after the run*).
+       Not yet through a release run.
+     - ``signoff`` ``routing``, ``lvs``, ``drc`` and ``electrical`` on
+       revision B's ECO database in eco 03 (``runs/eco-03.rst``), which
+       failed
+   * - E11
+     - moderate
+     - The ECO's slew repair buffers every load of a changed net, old
+       loads included, and its timing estimate reads only the endpoints
+       on changed nets. A path through an old load then slows where no
+       estimate looks: in revision B's ECO, ``test_mode`` to the enable of
+       ``g_bank[0].u_bank.u_records.u_read_gate`` gained a 56.6 ps
+       buffer.
+     - Open: buffer only the new loads of a net that old cells also load,
+       and time every endpoint behind a buffered net.
+     - ``make eco-timing`` on revision B in eco 03: -17.2 ps on that
+       endpoint with the SDC's input delay; ``signoff`` ``slack`` passed
+       it (+21.0 ps) under the port budget of the sign-off configuration

@@ -73,15 +73,19 @@ Release run
 -----------
 
 ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of commit d5ace13,
-with an empty build folder and an empty HOME, from 21:30 on one
-15-core, 47 GB machine. It rebuilt release 1.1 for both
+with an empty build folder and an empty HOME, from 21:30 to 03:35 on one
+15-core, 47 GB machine (6 hours 5 minutes, against the 4 hours aimed at;
+peak 36.5 GB in one step). It rebuilt release 1.1 for both
 revisions and applied the release 1.2 ECO to each revision's final
 database. The review draws of mutants below ran beside it on 6 threads
 from 21:35 to 23:30, so the steps of that time (revision A's routing,
 revision B's global routing and the start of its detailed routing) took
 longer than in eco 02: revision A's routing 55:56 against 46:01.
 
-Verdicts: base A, base B and ECO A SIGNOFF PASS; revision B's ECO sign-off follows its routing.
+Verdicts: SIGNOFF PASS for base A, base B and revision A's ECO, and
+SIGNOFF FAIL for revision B's ECO (``routing``, ``drc``, ``lvs`` and
+``electrical``, below); ``make signoff`` exited 2. The own checks passed
+beside all four. Release 1.2 is therefore not declared.
 
 Steps and their peak memory (``build/signoff/make-*.time``; the peak is
 ``/usr/bin/time``'s figure in kB divided by 10^6):
@@ -101,6 +105,8 @@ B: ECO placement                                2:09        2.0 GB
 A: ECO placement and routing                    33:49       31.4 GB
 A: ECO fill, final report and GDS               5:39        2.9 GB
 A: ECO own checks and ``signoff`` on 7 threads  21:37       8.9 GB
+B: ECO routing (two attempts), fill, GDS        3:05:58     36.5 GB
+B: ECO own checks and ``signoff`` on 7 threads  16:09       10.2 GB
 ==============================================  ==========  ========
 
 Base: release 1.1 rebuilt
@@ -247,10 +253,103 @@ Routing: 845 changed nets, 1,502 beside them, and 63,671 held nets with
 
 Attempt 2 spent 20 passes, about 1 hour 50 minutes, after its violations
 touching the change were gone at pass 5, because the kept-only violations
-never reach 0 and an attempt runs to its last pass. That the kept-only
-count rose after pass 16 while every held net's wires stayed the same
-shows that those counts are the router's own view of the held shapes.
+never reach 0 and an attempt runs to its last pass.
 
+``signoff`` on the ECO database (``signoff/gaultheria_src_b_eco.toml``):
+SIGNOFF FAIL, 24 checks passed and 4 failed.
+
+- ``routing``: 58 markers, in 13 of 17 items: 33 shorts on M2 to M5, end-
+  of-line keep-out and spacing on M2 to M4, corner spacing on M2, cut
+  spacing and a cut short on V3. They lie at (122 to 143, 63 to 77) um
+  near the new cells, and at (87.9, 6.5), (98.2, 35.8) and (101.4, 35 to
+  37) um. Nine pairs of nets named in the report were compared with
+  release 1.1's database, and each is one net routed here (its wires
+  differ) against one held net (its wires the same): ``net6105`` against
+  ``_004079_``, ``_008415_`` against ``net8330`` and
+  ``clknet_leaf_337_core_clk_regs``, ``_001263_`` against ``_003280_``,
+  and five more.
+- ``lvs``: 10 groups of shorted nets traced in the GDS, for example
+  ``_004079_`` to ``_039919_`` to ``net6105``, among them the routing
+  markers' nets.
+- ``drc``: one M2 corner-to-corner spacing (M2.S.6) at (122.64, 63.51)
+  um, the first of the routing markers.
+- ``electrical``: signal slew up to 338.9 ps on 24 pins (limit 320 ps, aim
+  288 ps), all loads of ``net7793``, a 44-load net driven by
+  ``place7795`` (BUFx5) that was routed again beside the change; its
+  wires differ from release 1.1's. Clock slew rose from 32.4 to 49.0 ps.
+- Passed: ``frozen`` (cells_moved 0, cells_added 478, cells_removed 239,
+  cells_resized 0, nets_rerouted 2,317), ``slack`` (setup +21.0 ps, hold
+  +11.67 ps), ``equiv``, bench, coverage, mutants, gatesim, power
+  65.56 mW, IR drop 1.15%.
+
+The router's last report named none of these: each of its 728 violations
+named held nets, supply nets or old cells only, and the stage's check
+found every held net's wires unchanged. So in passes 17 to 24 the router
+routed changed nets across held wires without reporting it, or reported
+it against other names; which of the two was not found. Revision A's
+ECO, routed in passes 0 to 4 only, has none (``routing`` 0 markers), and
+in revision B the count of kept-only violations was steady at 416 from
+pass 5 to 16 and jumped to 1,992 at pass 17.
+
+Own checks on revision B's ECO database, beside its sign-off: all passed
+(except list, held nets' check with its swapped case, floorplan check,
+scan trace and shift of every chain with its broken case, four-state).
+
+Cells, from ``make eco-cells``: added 478 (the 433 patch cells, 28 slew
+buffers, 17 hold delay cells), removed 239 (the 237 gates and two more
+BUF), 0 kept cells moved or resized; the added cells stand between x
+112.0 and 164.8 um and y 1.6 and 71.3 um (``runs/eco_b.png``).
+
+``make eco-timing`` on revision B, extracted here: overall slow setup
+went from +26.11 ps to -17.16 ps, at the enable of
+``g_bank[0].u_bank.u_records.u_read_gate``. Its path runs from
+``test_mode`` through ``_065600_``, whose output net feeds the new decode,
+and the ECO's slew repair put a buffer (``eco_slew_6``, 56.6 ps) between
+that gate and its 12 old loads, among them this path's. The ECO's timing
+estimate reads only the endpoints on changed nets, so it did not see this
+endpoint, two gates and five buffers further on. ``signoff``'s ``slack``
+passed (+21.0 ps): it budgets ``test_mode`` in func mode by its
+``[[timing.port]]`` entry, not by the SDC's input delay that
+``scripts/eco_timing.tcl`` applies. Hold: +11.67 ps before and after;
+changed endpoints +41.3 ps of setup (``race_count[30]``) and +17.2 ps of
+hold.
+
+Trial after the run
+~~~~~~~~~~~~~~~~~~~
+
+From revision B's counts (the change's own violations gone at pass 5, the
+kept-only count steady from pass 5 to 16 and rising at pass 17) and
+revision A's (clean at pass 4, steady through pass 12 in the trials), an
+attempt should end after pass 5 or 6 and well before pass 17. One attempt
+to pass 6 (``ECO_ROUTE_ITERATIONS`` 6) was routed by hand through the
+flow's ``run`` target, with the clone's ``flow/eco_route.tcl``, on a copy
+of the run's placed ECO database of revision B, in a folder of its own,
+on 14 threads; fill, the final report and the GDS followed, and ``signoff
+run --only`` with revision B's ECO configuration pointed at that
+database.
+
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+In the run's clone after the run: ``make views`` wrote release 1.1's views
+of both revisions in 5:14 and ``make views-check`` loaded all four Liberty
+views (400 pins each) and matched the two LEF abstracts' 364 signal pins.
+``make eco-views`` then started to rebuild revision A's base flow from the
+floorplan, since it went through ``views-revision``, whose prerequisite is
+the base flow's rule for ``6_final.gds``; it was stopped in global
+placement. It had written the clone's base ``2_*`` floorplan databases and
+logs again; the base final databases, which the ECO starts from, were not
+touched, and all figures above were taken before. Commit f1723d9 splits
+the view writing out (``views-write``, with no prerequisite) and makes
+``eco-views`` build each revision through ``eco-gds`` first; its commands
+were checked with ``make -n`` only. The ECO views were written with
+``views-write``'s commands by hand (6:40 for both), and ``make
+views-check`` on them loaded all eight Liberty views, 400 pins each. The
+pin comparison found every one of the 364 signal pins in the same layer
+and shapes on the same edge between the two ECO revisions, and between
+each revision's ECO and its release 1.1 views: no pin moved. Revision B's
+ECO views come from a database that failed sign-off.
 
 Mutants of the new code
 -----------------------
@@ -309,3 +408,24 @@ the 40 missed them.
   6 threads): bench 16 of 16, coverage 100% of lines and branches,
   mutants 2 of 2 items. The release run's own sign-off ran d5ace13's bench
   patch, without the new test.
+
+Open
+----
+
+- Revision B's ECO fails sign-off (``routing``, ``lvs``, ``drc``,
+  ``electrical``), listed in ``signoff/pending`` with what was tried;
+  release 1.2 is not declared (design review E10).
+- ``race_count[26]`` and ``race_count[28]`` stuck at 0 survive
+  ``signoff``'s mutants draws; the proofs catch them and ``signoff`` does
+  not read the proofs (``signoff/pending``, ``release-1.2:mutants-new-code``).
+- The ECO's slew repair and its estimate (design review E11).
+- The 172 distinct survivors in release 1.1's code of the changed modules
+  (``runs/eco-03-mutants.txt``).
+- ``nets_rerouted`` against the nets that the stage routed: revision A
+  2,166 against 2,122 (835 changed, 1,287 beside), revision B 2,317
+  against 2,347 (845 changed, 1,502 beside). The 44 more and the 30 fewer
+  were not traced.
+- The 4 end-of-line violations between held nets in revision A's router
+  report are not explained by the clock tree's non-default rule; the
+  ``routing`` check found no marker there.
+- The run took 6 hours 5 minutes against 4 hours aimed at.

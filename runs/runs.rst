@@ -93,6 +93,10 @@ eco-02 B     sign-off, base     +26.9 ps   0        +11.7 ps   0         0      
 eco-02 A     ECO, detailed      n/a        n/a      n/a        n/a       0       n/a        9161a73, eco-02.rst
 eco-02 A     ECO, sign-off      +15.7 ps   0        +9.96 ps   0         0       8,948 um2  9161a73, eco-02.rst
 eco-02 B     ECO, stopped       n/a        n/a      n/a        n/a       416     n/a        9161a73, eco-02.rst
+eco-03 A     sign-off, base     +17.9 ps   0        +10.2 ps   0         0       8,915 um2  d5ace13, eco-03.rst
+eco-03 B     sign-off, base     +26.9 ps   0        +11.7 ps   0         0       8,876 um2  d5ace13, eco-03.rst
+eco-03 A     ECO, sign-off      +17.7 ps   0        +10.2 ps   0         0       8,948 um2  d5ace13, eco-03.rst
+eco-03 B     ECO, sign-off      +21.0 ps   0        +11.7 ps   0         58      8,908 um2  d5ace13, eco-03.rst
 ===========  =================  =========  =======  =========  ========  ======  =========  ======================
 
 Eco-01 is the trial of the release 1.2 ECO, whose routing was lost with

@@ -158,33 +158,87 @@ counter (*Gaultheria-SRC interface*, *Registers*) to release 1.1's routed
 databases by ECO: the patches in `eco/`, the cone comparison
 (`scripts/eco_cones.py`) and the scripted ECO stages in `flow/eco.mk`,
 with their own sign-off configurations `signoff/gaultheria_src_eco.toml`
-and `signoff/gaultheria_src_b_eco.toml`. Its first run, eco 02
-(`runs/eco-02.rst`, a fresh clone of 9161a73), rebuilt release 1.1 with
-route 09's figures (SIGNOFF PASS for both revisions, `runs/signoff.csv`
-unchanged), and revision A's ECO then gave SIGNOFF FAIL:
+and `signoff/gaultheria_src_b_eco.toml`. Its second release run, eco 03
+(`runs/eco-03.rst`: `make signoff SIGNOFF_ARGS=--record` in a fresh clone
+of commit d5ace13 with an empty build folder and an empty HOME, 6 hours 5
+minutes), rebuilt release 1.1 with route 09's figures (SIGNOFF PASS for
+both revisions, `runs/signoff.csv` unchanged) and gave SIGNOFF PASS for
+revision A's ECO and SIGNOFF FAIL for revision B's. The targets table of
+the two ECO configurations, printed by `scripts/release_table.py --eco`
+(what `make eco-release-table RUN="eco 03"` runs) on that run's two ECO
+reports:
 
-- `electrical` `port_buffers`: the ECO tied new decode gates to three
-  input ports whose first cell is a hold buffer. Fixed in commit 739c817
-  and checked on the re-placed ECO database (`electrical` 13 of 13); not
-  yet through a full run.
-- Hold is +9.96 ps (func, FF), under release 1.2's +10 ps, because the
-  ECO's routing moved clock wires far from the change (the register
-  tree's first trunk delays the capture clock at `u_victim.op_addr[18]`
-  by 5.6 ps). The moved wires are those of the 137 kept clock nets that
-  carry the clock tree's non-default rule; taking the rule off them while
-  the router runs did not keep them (`make eco-route-probe`,
-  `runs/eco-02.rst`). This is open: the routing has no step yet that keeps
-  those wires or repairs what their move costs.
+| Target | Specification | Revision A | Revision B | Run |
+|---|---|---|---|---|
+| allocations per 1,000 cycles | at least 1,000 | 1,000 | 1,000 | eco 03 |
+| completions per 1,000 cycles | at least 571 | 571 | 571 | eco 03 |
+| final vote to completion | at most 8 cycles | 7 cycles | 7 cycles | eco 03 |
+| RTL lines and branches covered | at least 90% | 100%, 100% | 100%, 100% | eco 03 |
+| mutants caught, all and control | 26 of 30 and 14 of 20 | 100% and 100% | 100% and 100% | eco 03 |
+| setup, 800 MHz, both modes, SS/TT/FF | met | +17.7 ps (func/SS) | +21.0 ps (func/SS) | eco 03 |
+| hold, both modes, SS/TT/FF | met | +10.2 ps (func/FF) | +11.7 ps (func/FF) | eco 03 |
+| port register skew, `core_clk` | at most 62.5 ps | 54.8 ps | 53.8 ps | eco 03 |
+| clock slew | at most 60 ps | 32.5 ps | 49.0 ps | eco 03 |
+| signal slew | at most 320 ps | 240.5 ps (func/SS), 0 pins over | 338.9 ps (func/SS), 24 pins over | eco 03 |
+| static IR drop | at most 3% per rail | 0.83% VDD, 1.07% VSS | 0.98% VDD, 1.15% VSS | eco 03 |
+| DRC, routing, LVS | clean | 0, 0, pass | 1, 58, fail | eco 03 |
+| outline | A 23,148 um2, B 93% of A (21,527 um2) | 23,147 um2 | 21,524 um2 | eco 03 |
+| placed cells | about 50,000 | 66,535 | 66,065 | eco 03 |
+| power on the workload, TT | n/a | 65.2 mW | 65.6 mW | eco 03 |
+| cells moved (ECO) | 0 | 0 | 0 | eco 03 |
+| cells added (ECO) | at most 500 | 486 | 478 | eco 03 |
+| cells removed (ECO) | recorded | 237 | 239 | eco 03 |
+| nets routed again (ECO) | recorded | 2,166 | 2,317 | eco 03 |
+| verdict | SIGNOFF PASS | PASS | FAIL | eco 03 |
 
-Everything else passed on revision A's ECO database: `frozen` (0 cells
-moved, 489 added, 237 removed, 2,299 nets rerouted), `equiv` against the
-patched RTL's netlist, the patched bench, coverage and mutants, 65.2 mW,
-and the own checks (floorplan, scan trace and shift of every chain with
-the new flops, the broken chain file failing, four-state). Revision B's
-ECO was stopped in its routing and has no sign-off figures. `signoff`'s
-mutant draw on the patched copy fell outside the new code, so no recorded
-run yet shows every mutant of the new code caught (`runs/eco-02.rst`,
-*Open*). Release 1.1 stays the declared release.
+**Closed in eco 03.**
+- Revision A's ECO: every check of its configuration passed, with 0 kept
+  cells moved, 486 cells added (at most 500), 237 removed and 2,166 nets
+  routed again. Holding every kept net's wires while the router runs
+  (`flow/eco_hold.tcl`) kept hold at +10.25 ps, the base database's
+  figure, where eco 02 lost it to moved clock wires (+9.96 ps).
+- The port-buffer fault of eco 02 (new decode gates on three ports behind
+  hold buffers): `electrical` `port_buffers` passed on both ECO databases.
+- The own checks passed on both ECO databases: the except list, the held
+  nets' check and its swapped case, the floorplan check, the scan trace
+  and shift of every chain with the new flops and its broken case, and
+  the four-state simulation of the patched RTL.
+- The hand-off views of both ECO databases load in OpenSTA (400 pins
+  each), and no signal pin moved between the ECO revisions or against
+  release 1.1's views.
+
+**Open.**
+- Revision B's ECO failed `routing` (58 markers, 33 of them shorts),
+  `lvs` (10 shorted net groups), `drc` (one M2 corner spacing) and
+  `electrical` (signal slew 338.9 ps on 24 loads of one net routed again,
+  over 320 ps). Its routing's first attempt left 8 violations among four
+  new nets, so a second attempt ran all 25 router passes; from pass 17 on
+  the router routed changed nets across held wires without naming them in
+  its report (design review E10). The items stand in `signoff/pending`
+  with what was tried. A first attempt to pass 6 was tried on the run's
+  placed ECO database afterwards (`runs/eco-03.rst`, *Trial after the
+  run*) and is not through a release run.
+- Mutants of the new code: `signoff`'s draws over the changed modules
+  (`make eco-mutants`, 40 seeds) leave `race_count[26]` and
+  `race_count[28]` stuck at 0 surviving, which need 2^26 and 2^28 race
+  completions. The proofs of `make eco-counter` catch both kinds, but
+  `signoff` does not read them. A decode mutant that survived is caught
+  by the bench test of commit bc1dba9, which the release run did not
+  include. The draws also list 172 distinct survivors in release 1.1's
+  code of those modules (`runs/eco-03-mutants.txt`), not answered.
+- The ECO's slew repair buffers old loads too, and its estimate does not
+  time endpoints behind them (design review E11).
+- `make eco-views` rebuilt base stages through the base GDS rule; fixed in
+  commit f1723d9 and checked with `make -n` only.
+- The run took 6 hours 5 minutes against the 4 hours aimed at: revision
+  B's second routing attempt alone took 2 hours 19 minutes.
+- Whether the timing ECO's sizing and buffering (`ECO_RESIZE`) could use
+  the same steps: the held wires kept every untouched net in place on
+  revision A, so its touched nets could be routed this way instead of by
+  a full detailed route. It would need the attempt ending of E10 first,
+  and it was not tried.
+
+Release 1.1 stays the declared release.
 
 ## RTL freeze
 
