@@ -487,9 +487,11 @@ in which such an ECO fails, each with the test or run that covers it. The bench 
      - Open. The attempts must end before the router's late passes; from
        eco 03's counts (revision A clean at pass 4, revision B at pass 5,
        both steady through pass 16 and revision B's rising at pass 17), a
-       first attempt to pass 6 is the candidate, tried on revision B's
-       placed ECO database after the run (eco 03, *Trial after the run*).
-       Not yet through a release run.
+       first attempt to pass 6 is the candidate. Tried on revision B's
+       placed ECO database after the run (eco 03, *Trial after the run*):
+       one attempt, ``routing``, ``lvs`` and ``drc`` passed. Not yet in
+       the flow or through a release run. The slew miss on ``net7793``
+       stayed: it comes from the beside net's new wires, and is open.
      - ``signoff`` ``routing``, ``lvs``, ``drc`` and ``electrical`` on
        revision B's ECO database in eco 03 (``runs/eco-03.rst``), which
        failed

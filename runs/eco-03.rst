@@ -326,7 +326,28 @@ flow's ``run`` target, with the clone's ``flow/eco_route.tcl``, on a copy
 of the run's placed ECO database of revision B, in a folder of its own,
 on 14 threads; fill, the final report and the GDS followed, and ``signoff
 run --only`` with revision B's ECO configuration pointed at that
-database.
+database (``placement``, ``electrical``, ``slack``, ``frozen``, ``lvs``,
+``drc``, ``routing``).
+
+- Routing, passes 0 to 6 (38:06 in the router, 43:34 in all, peak 31.1
+  GB): 4,707, 684, 565, 433, 424, 416 and 416 violations. All 416 left lie
+  between kept shapes only, every held net got its own wires back
+  unchanged, and the stage ended with the ECO routed in one attempt.
+- ``routing`` passed (0 markers), ``lvs`` 7 of 7, ``drc`` 3 of 3,
+  ``frozen`` 7 of 7, ``slack`` 36 of 36 (setup +21.0 ps, hold +11.67 ps),
+  ``placement`` 4 of 4: the shorts and spacing markers came from passes 7
+  to 24 of the release run's second attempt.
+- ``electrical`` failed as in the release run, with the same figures:
+  338.9 ps on the same 24 loads of ``net7793``. That net has the same 45
+  pins as in release 1.1 and no new load, but the ECO routed it again
+  beside the change, and its wires differ from release 1.1's. So the
+  slew miss does not come from the late passes; the beside nets' new
+  wires were not timed before routing, and the ECO repairs slew only on
+  placement estimates of the changed nets. Not tried: keeping such a net
+  held, or repairing slew on the routed nets.
+
+This trial is not a sign-off: it ran outside ``make``, with the flow
+scripts of d5ace13 and an attempt list that no commit holds.
 
 
 Hand-off views

@@ -215,9 +215,12 @@ reports:
   new nets, so a second attempt ran all 25 router passes; from pass 17 on
   the router routed changed nets across held wires without naming them in
   its report (design review E10). The items stand in `signoff/pending`
-  with what was tried. A first attempt to pass 6 was tried on the run's
-  placed ECO database afterwards (`runs/eco-03.rst`, *Trial after the
-  run*) and is not through a release run.
+  with what was tried. One attempt to pass 6, tried on the run's placed
+  ECO database afterwards outside `make` (`runs/eco-03.rst`, *Trial after
+  the run*), passed `routing`, `lvs` and `drc`; it is not yet in the flow
+  or through a release run. The slew miss stayed the same there: it comes
+  from the new wires of a net routed again beside the change, and is
+  open.
 - Mutants of the new code: `signoff`'s draws over the changed modules
   (`make eco-mutants`, 40 seeds) leave `race_count[26]` and
   `race_count[28]` stuck at 0 surviving, which need 2^26 and 2^28 race
