@@ -274,7 +274,7 @@ SIGNOFF FAIL, 24 checks passed and 4 failed.
 - ``drc``: one M2 corner-to-corner spacing (M2.S.6) at (122.64, 63.51)
   um, the first of the routing markers.
 - ``electrical``: signal slew up to 338.9 ps on 24 pins (limit 320 ps, aim
-  288 ps), all loads of ``net7793``, a 44-load net driven by
+  288 ps), all loads of ``net7793``, a 45-pin net driven by
   ``place7795`` (BUFx5) that was routed again beside the change; its
   wires differ from release 1.1's. Clock slew rose from 32.4 to 49.0 ps.
 - Passed: ``frozen`` (cells_moved 0, cells_added 478, cells_removed 239,
