@@ -26,13 +26,15 @@ Resets
 =============== ==============================================================
 Reset           Requirement
 =============== ==============================================================
-``core_rst_n``  The four link senders must clear their credit counters on the
-                same reset and be out of reset within 32 ``core_clk`` cycles
-                of ``core_rst_n`` rising at the block. The block returns
-                eight credits per link, one per cycle, from 35 cycles after
-                the rise.
-``cfg_rst_n``   The AXI4-Lite master must share this reset, because the slave
-                drops every transfer in flight when it is reset.
+``core_rst_n``  Low for at least eight ``core_clk`` cycles. The four link
+                senders must clear their credit counters on the same reset
+                and be out of reset within 32 ``core_clk`` cycles of
+                ``core_rst_n`` rising at the block. The block returns eight
+                credits per link, one per cycle, from 36 cycles after the
+                rise (37 when the synchronizer takes three edges).
+``cfg_rst_n``   Low for at least eight ``cfg_clk`` cycles. The AXI4-Lite
+                master must share this reset, because the slave drops every
+                transfer in flight when it is reset.
 =============== ==============================================================
 
 The AXI4-Lite slave also accepts nothing while the core is in reset, and

@@ -38,7 +38,12 @@ Port           Direction Description
 ============== ========= ==================================================
 
 Each reset is synchronized to its own clock, on both edges, by two flops.
-The clocks must run while a reset is asserted. The block counts the
+The clocks must run while a reset is asserted. Each reset must be held low
+for at least eight cycles of its own clock, and a shorter pulse is not
+allowed. Every ready and valid output of a domain falls up to five edges
+after its reset port falls, so a shorter pulse can let a partner that
+shares the reset leave it while the block still takes or offers
+transfers. The block counts the
 synchronized reset as follows, in cycles of that reset's clock:
 
 - Every ready and valid output of the domain is low from the second edge
@@ -84,8 +89,10 @@ either high or low:
 A configuration reset alone returns the registers to their reset values
 and the AXI4-Lite port accepts nothing while it lasts. The core keeps
 running. Because ``PEER_MASK`` resets to zero, the core treats the reset
-as a peer-mask change: it stops taking requests and completes the
-trackers already in flight under their old mask (see `Peer mask`_).
+as a ``PEER_MASK`` write of 0 accepted on the ``cfg_clk`` edge at which the
+configuration logic loads its reset values. It stops taking requests and
+completes the trackers already in flight under their old mask (see
+`Peer mask`_).
 
 While both resets are low, the AXI4-Lite port accepts nothing, and it
 stays closed until both domains are out of reset, in whichever order the
@@ -144,9 +151,11 @@ then on it returns one credit for each vote that leaves the link's FIFO.
 
 The link layer has its own reset synchronizer, so a sender can leave
 reset some cycles after the collector. The collector therefore waits 32
-``core_clk`` cycles after its logic leaves reset before it returns the
-first reset credit, so that ``rspN_credit`` first rises 35 or more cycles
-after ``core_rst_n`` rises at the port. Every link sender must be out of
+``core_clk`` cycles before it returns the first reset credit, counted from
+the edge on which its ready outputs can first rise, one edge after its
+logic leaves reset. ``rspN_credit`` first rises 36 cycles after
+``core_rst_n`` rises at the port, or 37 when the synchronizer takes three
+edges. Every link sender must be out of
 reset, with its counter cleared, within 32 cycles of ``core_rst_n``
 rising at the collector's port. A sender that comes out later can miss
 reset credits, and its link then runs with fewer credits or none.
@@ -154,7 +163,9 @@ A vote sent without a credit is a protocol violation and its outcome is
 undefined.
 
 The collector accepts four votes per cycle, one per link, as long as the
-votes of one cycle go to different banks or to the same entry.
+votes of one cycle go to different banks or to the same entry. While
+``cpl_ready`` is low, the collector may stop taking votes from the link
+FIFOs, and it returns their credits once it takes them.
 
 Request intake
 ~~~~~~~~~~~~~~
@@ -175,7 +186,8 @@ both high, and takes the ID that ``req_id`` shows in that cycle. The
 collector hands out only free IDs, so an ID is never given to two
 requests in flight at once. ``req_id`` is meaningful only while
 ``req_ready`` is high. ``req_ready`` does not depend on ``req_valid`` in
-the same cycle.
+the same cycle. ``req_valid`` may fall without a transfer, and only a
+transfer has an effect.
 
 ``req_ready`` is low while any of these holds:
 
@@ -189,13 +201,14 @@ the same cycle.
 The intake picks the next ID on an edge where the offered ID transfers, or
 where it holds none. It takes the lowest free entry of the first bank after
 the bank of the offered ID (``id[2:0]``), skipping the bank of the offered
-ID and the bank of the ID taken on the previous edge, whose free lists are
-still being updated. All 512 IDs can be in flight at once. An ID freed by a
-completion that transfers on edge *c* can be offered from edge *c+2* and
-taken on edge *c+3* at the earliest. ``req_ready`` can therefore be low for
-one or two cycles while free IDs remain, when every free ID lies in those
-two banks. A burst from idle takes one request per cycle, 1,000
-allocations per 1,000 cycles.
+ID and the banks of the IDs taken on the two previous edges, whose free
+lists are still being updated. While the intake holds no ID, the bank that
+it searches first is not specified. All 512 IDs can be in flight at once.
+An ID freed by a completion that transfers on edge *c* is shown on
+``req_id`` from edge *c+3* and can be taken on edge *c+4* at the earliest.
+``req_ready`` can therefore be low for up to three cycles while free IDs
+remain, when every free ID lies in those three banks. A burst from idle
+takes one request per cycle, 1,000 allocations per 1,000 cycles.
 
 A vote for an ID is accepted if it reaches the port at least one cycle
 after the edge on which the request took that ID. Whether a vote that
@@ -216,9 +229,11 @@ Port             Direction Description
 ``wb_ready``     out       the collector takes an operation in this cycle
 ================ ========= ================================================
 
-``wb_ready`` depends on reset alone: it is high whenever the core logic is
-out of reset, including the first cycle after reset in which
-``req_ready`` could rise. The home agent keeps at most ``VB_DEPTH``
+An operation transfers on an edge where ``wb_valid`` and ``wb_ready`` are
+both high. ``wb_valid`` may fall without a transfer, and only a transfer
+has an effect. ``wb_ready`` depends on reset alone: it is high whenever
+the core logic is out of reset, including the first cycle after reset in
+which ``req_ready`` could rise. The home agent keeps at most ``VB_DEPTH``
 writebacks in flight and names each by its index. ``wb_addr`` and
 ``wb_state`` are ignored on a retire.
 
@@ -262,8 +277,9 @@ The completion for a request is offered once every socket of the active
 peer mask has voted, or once the request has timed out. Without
 contention, ``cpl_valid`` rises in the seventh cycle after the final vote
 reaches its port: a final vote in cycle 0 shows as ``cpl_valid`` in
-cycle 7. The specification bounds this at 8 cycles. Completions that
-become ready together leave in an order that is not specified.
+cycle 7. The specification bounds this at 8 cycles. The resolver serves
+the banks round-robin, and each bank's completions leave in the order in
+which their records became complete or timed out.
 
 A completion frees its tracker entry when it transfers, except that a
 timeout completion whose votes are still incomplete puts the entry in
@@ -285,11 +301,12 @@ The slave takes a write address and its data on the same edge. It raises
 ``axil_awready`` and ``axil_wready`` together, only while both valid
 inputs are high and no write response is waiting (or the waiting response
 transfers on the same edge). The master may present the two channels in
-either order. A write takes effect on the edge that accepts it, and its
-response follows one ``cfg_clk`` cycle later, so the slave takes at most
-one write every two ``cfg_clk`` cycles. Reads are taken one at a time.
-``axil_rvalid`` rises two ``cfg_clk`` cycles after the edge that accepts
-the address, so the slave takes at most one read every three cycles.
+either order. A write takes effect on the edge that accepts it, and
+``axil_bvalid`` is high from that edge, so the slave takes at most one
+write every two ``cfg_clk`` cycles. Reads are taken one at a time.
+``axil_rvalid`` rises on the first ``cfg_clk`` edge after the one that
+accepts the address, and the read data is sampled on that edge, so the
+slave takes at most one read every three cycles.
 Address bits [1:0] are ignored. Byte strobes apply to every writable
 field.
 
@@ -330,8 +347,8 @@ Registers
    * - 0x000
      - ``CONTROL``
      - W
-     - [0] ``START`` opens the intake. [1] ``RELEASE`` frees every
-       quarantined entry. Both act when written with 1 and read as 0.
+     - [0] ``START`` opens the intake. [1] ``RELEASE`` frees the
+       quarantined entries. Both act when written with 1 and read as 0.
        Write ``START`` after a core reset, and ``RELEASE``, only once no
        vote for an affected request can still arrive.
    * - 0x004
@@ -350,7 +367,8 @@ Registers
    * - 0x010
      - ``STATUS``
      - R
-     - [0] intake open, [1] peer-mask change pending, [15:8] active peer
+     - [0] ``START`` written since the last core reset (it stays 1 with a
+       zero active mask), [1] peer-mask change pending, [15:8] active peer
        mask
    * - 0x014
      - ``INFO``
@@ -414,10 +432,20 @@ Bit Name              Set when
 === ================= ===================================================
 
 Configuration values reach the core logic directly, because the two
-clocks are synchronous. ``START`` and ``RELEASE`` act within two
-``core_clk`` cycles of the write response. A counter or status field
-that is read while traffic runs returns a value from the cycles of the
-read.
+clocks are synchronous. ``START`` opens the intake on the first
+``core_clk`` edge after the edge that accepts the write, so ``req_ready``
+can rise on the second. ``RELEASE`` frees, by the third ``core_clk`` edge
+after the accepting edge, every entry whose timeout completion transferred
+on or before the first ``core_clk`` edge after it. An entry whose timeout
+completion transfers later stays quarantined until a late vote completes
+its record or ``RELEASE`` is written again.
+
+A counter or ``ERROR`` bit changes on the first ``core_clk`` edge after
+the transfer that it counts or flags. A dropped vote sets its ``ERROR`` bit on the
+second ``core_clk`` edge after the edge that returns its credit, and is
+counted in ``VOTE_DROPS`` on the third. A read returns the values of the
+``core_clk`` cycle before the ``cfg_clk`` edge that follows the one that
+accepts the address.
 
 Votes
 -----
@@ -447,7 +475,10 @@ Vote checks
 
 Each vote is checked when it reaches its bank, in this order, and is
 dropped at the first rule that matches. A dropped vote is counted once in
-``VOTE_DROPS`` and sets one ``ERROR`` bit.
+``VOTE_DROPS`` and sets one ``ERROR`` bit. Without a wait in its FIFO, a
+vote that reaches its port on or before the edge on which its entry's
+completion transfers is judged against that request, and a later one
+finds the entry free.
 
 1. The state code is reserved (``VOTE_STATE``).
 2. The entry is free (``VOTE_FREE``).
@@ -540,9 +571,10 @@ allocation, and times out on its fourth tick, so between 3\ *P* and
 4\ *P* counted cycles after allocation. Only active entries age. The
 collector's own back-pressure therefore never causes a timeout.
 
-A timed-out entry produces one completion with ``cpl_timeout`` set. It
-carries the votes merged before the timeout operation entered the bank,
-and never a later one, even one that arrives before ``cpl_valid``. When
+A timed-out entry produces one completion with ``cpl_timeout`` set. With
+*T* the cycle in which its ``cpl_valid`` first shows, it carries every vote
+whose credit returned before the entry's fourth tick, and never a vote
+that reached its port in cycle *T-7* or later. When
 the final vote and the timeout meet within one tick period, the entry
 produces exactly one completion, either the normal one or the timeout
 one, and the choice is not specified.
@@ -555,14 +587,19 @@ only while every entry is free. Quarantined entries hold the change back
 too, so that every entry in flight, and every late vote for it, is judged
 against the mask under which its request was taken. While ``PEER_MASK``
 differs from the active mask, the change is pending and ``req_ready`` is
-low. When votes have been lost (after a link reset, or after a
-configuration reset has cleared ``PEER_MASK``), write
+low. While every entry stays free, a pending change loads within three
+``core_clk`` edges of the edge that accepts the ``PEER_MASK`` write.
+Otherwise it loads on the second edge after the last entry becomes free,
+which is the first edge after its completion transfers, or after the late
+vote or ``RELEASE`` that frees it. ``req_ready`` can rise two edges after
+the load. A change written back to the active mask stops being pending on
+the first edge after the write. When votes have been lost (after a link
+reset, or after a configuration reset has cleared ``PEER_MASK``), write
 ``CONTROL.RELEASE`` to free the quarantined entries so that the change can
-take effect. Each request is
-completed under the active mask of the cycle in which it was taken. The
-intake can still take requests on the four ``core_clk`` edges after the
-edge that accepts the ``PEER_MASK`` write, and those complete under the old
-mask. A zero mask closes the intake.
+take effect. Each request is completed under the active mask of the cycle
+in which it was taken. The intake can still take requests on the four
+``core_clk`` edges after the edge that accepts the ``PEER_MASK`` write, and
+those complete under the old mask. A zero mask closes the intake.
 
 Ordering and conflicts
 ----------------------
@@ -582,8 +619,8 @@ allocates it, or earlier                    dropped as free)
 a writeback at *T-2* or earlier against a   seen by the race flag
 completion that first shows in cycle *T*
 a writeback at *T-1* or later               not seen
-several completions ready at once           leave one per cycle, in an
-                                            order that is not specified
+several completions ready at once           leave one per cycle, in the
+                                            order of `Completion port`_
 the final vote and a timeout within one     exactly one completion
 tick period
 a late vote after a timeout                 merged; frees a quarantined

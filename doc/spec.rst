@@ -87,8 +87,8 @@ edges, and derives two signals from the synchronized reset:
 - the logic reset, which follows the synchronized reset by one edge and
   drives the synchronous reset of every flop of the domain;
 - the port enable, which is registered with every ready and valid output of
-  the domain. It falls on the same edge as the logic reset rises and rises
-  one edge after the logic reset falls.
+  the domain. It falls one edge before the logic reset rises and rises on
+  the same edge as the logic reset falls.
 
 A ready output therefore falls one edge before the logic loads its reset
 values, and rises only after the logic has left reset. Every flop has a
@@ -195,9 +195,11 @@ The intake prefetches one free ID. Each bank offers its lowest free entry
 from a registered candidate, and the intake takes the candidate of the
 first bank after the bank of the offered ID. It skips the bank of the
 offered ID and the bank of the ID taken on the previous edge, because their
-candidates do not yet show the allocation. This keeps the 64-entry search
-off the path from ``req_valid``, which drives the ID register directly
-(design review R2).
+candidates do not yet show the allocation. The bank itself withholds its
+candidate in the cycle after an allocation, so the bank of the ID taken
+two edges before is skipped too. This keeps the 64-entry search off the
+path from ``req_valid``, which drives the ID register directly (design
+review R2).
 
 The compare applies the operation in the writeback port register as well
 as the victim buffer's entries, because that operation reaches the entries
@@ -371,8 +373,9 @@ Test
 
 Every flop is swapped to an ``SDFH`` scan flop after the floorplan, and
 eight chains are stitched by placement after global placement, each within
-5% of the others' length. A lockup latch is placed where a chain passes
-from ``cfg_clk`` flops to ``core_clk`` flops, and no chain ends on a
-synchronizer's first stage. The clock gates, the register files' gates
-included, take ``scan_en`` as their test enable. Revision B reuses revision A's chain order, so its netlist is
-revision A's.
+5% of the others' length. Each chain holds its ``core_clk`` flops first
+and its ``cfg_clk`` flops after them, and a lockup latch clocked by the
+launching ``core_clk`` flop's clock is placed where it passes from one to
+the other. No chain ends on a synchronizer's first stage. The clock gates,
+the register files' gates included, take ``scan_en`` as their test enable.
+Revision B reuses revision A's chain order, so its netlist is revision A's.
