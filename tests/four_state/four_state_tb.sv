@@ -67,9 +67,28 @@ module four_state_tb;
   logic [8:0] taken_id;
   logic checking = 1'b0;
 
-  // clocks, cfg_clk rising with every second core_clk edge
-  always #0.625 core_clk = ~core_clk;
-  always #1.25 cfg_clk = ~cfg_clk;
+  // drive core_clk, and cfg_clk at half its rate
+  // cfg_clk toggles in the same step as each core_clk rise, so that both
+  // domains' flops sample before either updates.
+  initial forever begin
+    #0.625;
+    core_clk = 1'b1;
+    cfg_clk = ~cfg_clk;
+    #0.625;
+    core_clk = 1'b0;
+  end
+
+  // count cfg_clk rises off a core_clk rise
+  // The comparison waits 10 ps, so that both edges' processes have run.
+  realtime core_rise = -1.0;
+  realtime cfg_rise;
+  integer misaligned = 0;
+  always @(posedge core_clk) core_rise = $realtime;
+  always @(posedge cfg_clk) begin
+    cfg_rise = $realtime;
+    #0.01;
+    if (core_rise != cfg_rise) misaligned = misaligned + 1;
+  end
 
   // check the control outputs before every edge
   always @(posedge core_clk) begin
@@ -143,6 +162,10 @@ module four_state_tb;
 
     if (completions != 1) begin
       $display("four-state: FAIL, %0d completions where one was due", completions);
+      $fatal(1);
+    end
+    if (misaligned != 0) begin
+      $display("four-state: FAIL, %0d cfg_clk rises off a core_clk rise", misaligned);
       $fatal(1);
     end
     if (unknown != 0) begin

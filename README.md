@@ -273,7 +273,7 @@ The project needs these tools, as installed on the build machine:
 | `make ci` | the test command: the landing checks, as CI runs them |
 | `make bench` | the testbench on the RTL through `signoff` |
 | `make mutants`, `make coverage` | the mutant and coverage checks through `signoff` |
-| `make four-state` | Icarus run from both resets, no unknown control output |
+| `make four-state` | Icarus run from both resets, `cfg_clk` rising on every second `core_clk` rise, no unknown control output |
 | `make place` | the flow through detailed placement (add `REV=b` for revision B, here and below) |
 | `make gds` | the flow to GDS, a database saved after each stage, with the post-route ECO between detailed routing and fill |
 | `make feed-points` | writes the feed points under the stand-in bump map from the floorplan's M9 straps into the sign-off configuration (`make feed-points-check` compares them) |
