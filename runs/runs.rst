@@ -97,6 +97,7 @@ eco-03 A     sign-off, base     +17.9 ps   0        +10.2 ps   0         0      
 eco-03 B     sign-off, base     +26.9 ps   0        +11.7 ps   0         0       8,876 um2  d5ace13, eco-03.rst
 eco-03 A     ECO, sign-off      +17.7 ps   0        +10.2 ps   0         0       8,948 um2  d5ace13, eco-03.rst
 eco-03 B     ECO, sign-off      +21.0 ps   0        +11.7 ps   0         58      8,908 um2  d5ace13, eco-03.rst
+eco-04 B     ECO, pass 6        n/a        n/a      n/a        n/a       416     n/a        e4142e1, eco-04.rst
 function-03  four-state on RTL   n/a        n/a      n/a        n/a       n/a     n/a        7ee5199, function-03.rst
 ===========  =================  =========  =======  =========  ========  ======  =========  ======================
 

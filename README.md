@@ -210,12 +210,12 @@ reports:
 **Open.**
 - Revision B's ECO failed `routing` (58 markers, 33 of them shorts),
   `lvs` (10 shorted net groups), `drc` (one M2 corner spacing) and
-  `electrical` (signal slew 338.9 ps on 24 loads of one net routed again,
-  over 320 ps). Its routing's first attempt left 8 violations among four
+  `electrical` (signal slew up to 338.9 ps on 24 loads of one net routed
+  again, over 320 ps, in all six slew items). Its routing's first attempt left 8 violations among four
   new nets, so a second attempt ran all 25 router passes; from pass 17 on
   the router routed changed nets across held wires without naming them in
-  its report (design review E10). The items stand in `signoff/pending`
-  with what was tried. One attempt to pass 6, tried on the run's placed
+  its report (design review E10). Each failing item has its own row in
+  `signoff/pending` (`runs/eco-04.rst`), with what was tried. One attempt to pass 6, tried on the run's placed
   ECO database afterwards outside `make` (`runs/eco-03.rst`, *Trial after
   the run*), passed `routing`, `lvs` and `drc`; it is not yet in the flow
   or through a release run. The slew miss stayed the same there: it comes
