@@ -148,6 +148,9 @@ sends a vote only while it holds a credit, and spends one credit for it.
 After a core reset ends, the collector returns ``FIFO`` credits on each
 link, one per cycle, with ``rspN_credit`` high for one cycle each. From
 then on it returns one credit for each vote that leaves the link's FIFO.
+A vote that leaves the FIFO while reset credits are still being returned
+has its credit returned on that edge, and the remaining reset credits
+follow.
 
 The link layer has its own reset synchronizer, so a sender can leave
 reset some cycles after the collector. The collector therefore waits 32
@@ -277,9 +280,12 @@ The completion for a request is offered once every socket of the active
 peer mask has voted, or once the request has timed out. Without
 contention, ``cpl_valid`` rises in the seventh cycle after the final vote
 reaches its port: a final vote in cycle 0 shows as ``cpl_valid`` in
-cycle 7. The specification bounds this at 8 cycles. The resolver serves
-the banks round-robin, and each bank's completions leave in the order in
-which their records became complete or timed out.
+cycle 7. The specification bounds this at 8 cycles. The resolver takes
+one completion per cycle from the banks' done queues, round-robin from the
+bank after the one it took last, and each bank's in the order in which its
+records became complete or timed out. It takes one only while fewer than
+five that it has taken wait to transfer, and completions transfer in the
+order in which it took them.
 
 A completion frees its tracker entry when it transfers, except that a
 timeout completion whose votes are still incomplete puts the entry in
@@ -441,9 +447,11 @@ completion transfers later stays quarantined until a late vote completes
 its record or ``RELEASE`` is written again.
 
 A counter or ``ERROR`` bit changes on the first ``core_clk`` edge after
-the transfer that it counts or flags. A dropped vote sets its ``ERROR`` bit on the
-second ``core_clk`` edge after the edge that returns its credit, and is
-counted in ``VOTE_DROPS`` on the third. A read returns the values of the
+the transfer that it counts or flags. A dropped vote sets its ``ERROR``
+bit on the second, and is counted in ``VOTE_DROPS`` on the third,
+``core_clk`` edge after the edge on which it leaves its FIFO. That is the
+edge that returns its credit and, for a vote that does not wait, the first
+edge after it reaches the port. A read returns the values of the
 ``core_clk`` cycle before the ``cfg_clk`` edge that follows the one that
 accepts the address.
 
