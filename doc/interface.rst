@@ -166,9 +166,14 @@ A vote sent without a credit is a protocol violation and its outcome is
 undefined.
 
 The collector accepts four votes per cycle, one per link, as long as the
-votes of one cycle go to different banks or to the same entry. While
-``cpl_ready`` is low, the collector may stop taking votes from the link
-FIFOs, and it returns their credits once it takes them.
+votes of one cycle go to different banks or to the same entry and each of
+those banks has room for a completion. Each bank queues up to three
+completions for the resolver and takes a vote only while that queue has a
+free place, counting the vote or timeout that it took in the cycle
+before. The queues fill when completions become ready faster than the
+port takes them, as while ``cpl_ready`` is low or when requests time out
+together. Votes then wait in their FIFOs, and the collector returns their
+credits once it takes them.
 
 Request intake
 ~~~~~~~~~~~~~~
